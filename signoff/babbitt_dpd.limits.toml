@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "asap7"
-cells = 104000
+# Planned ceiling: twice the planned count of about 44,000 synthesized cells
+# at three lanes, because synthesis settings alone move the count by half
+cells = 88000
 
 [limits]
 ir_drop_pct = 3
@@ -87,7 +89,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Update time for two lanes: ceil(153/2) x 512 + 16,000 cycles
+# Update time for three lanes: ceil(153/3) x 512 + 16,000 cycles
 [[goal]]
 figure = "bench_update_cycles"
-max = 55424
+max = 42112
+
+# Outline fixed at RTL freeze: 196 x 159 um die, northeast quarter notched
+[[goal]]
+figure = "die_area_um2"
+max = 31164

@@ -71,11 +71,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after the first global placement"
-
-# Update time at the chosen three lanes: ceil(153/3) x 512 + 16,000 cycles.
-# The locked goal gives the two-lane figure; this one holds the design to
-# the formula for the lane count it has.
-
-[[goal]]
-figure = "bench_update_cycles"
-max = 42112
