@@ -47,8 +47,12 @@ endef
 
 # A constraint that matches nothing is only a warning of the timer, so the
 # log is searched for it.
+#
+# Every stage that runs adds a line to stage_runs.txt, so that a build can
+# show that it ran each stage once.
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
+	@echo "$(1) $(2) $$(date -u +%FT%TZ)" >> $(LAYOUT_DIR)/stage_runs.txt
 	LAYOUT_RESULTS=$(LAYOUT_DIR) LAYOUT_FINAL=$(LAYOUT_FINAL_DIR) $(2) \
 	    $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/$(1).log; exit 1; }
@@ -56,7 +60,9 @@ define layout_stage
 	    echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-$(LAYOUT_DIR)/floorplan.sha256: FORCE
+# The netlist is a prerequisite, so that synthesis has written it before
+# its digest is taken.
+$(LAYOUT_DIR)/floorplan.sha256: $(LAYOUT_NETLIST) FORCE
 	$(call layout_digest,$(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl $(LAYOUT_COMMON) \
 	    $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl)
 
@@ -141,6 +147,7 @@ $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) $(LAYOUT_FINAL_GDS) &: $(LAYOUT_DIR)
 	tail -n 1 $(LAYOUT_DIR)/stream_gds.log
 
 final: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) $(LAYOUT_FINAL_GDS)
+
 
 # Picture of the placed block
 #
