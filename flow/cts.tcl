@@ -14,6 +14,10 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R {*}$clock_tree_options
 report_cts -out_file $results_dir/reports/cts.rpt
 
+# Scan chains again, now along the trees, ahead of every repair
+source [file join $flow_dir scan_restitch.tcl]
+scan_restitch::restitch $results_dir/scan_chains.txt
+
 # RAM clocks
 #
 # The tree builder hangs each RAM on a leaf buffer of its own within the

@@ -82,7 +82,7 @@ $(LAYOUT_DIR)/detail_place.sha256: $(LAYOUT_DIR)/scan_stitch.sha256 FORCE
 	$(call layout_digest,$< flow/detail_place.tcl flow/shift_report.tcl $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON))
 
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/detail_place.sha256 FORCE
-	$(call layout_digest,$< flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
+	$(call layout_digest,$< flow/cts.tcl flow/scan_restitch.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(LAYOUT_DIR)/global_route.sha256: $(LAYOUT_DIR)/cts.sha256 FORCE
 	$(call layout_digest,$< flow/global_route.tcl $(LAYOUT_COMMON))

@@ -158,7 +158,7 @@ proc remove_idle_tie {net} {
     }
 }
 
-set chain_report [open $results_dir/scan_chains.txt w]
+set chain_report [open $results_dir/scan_chains_placed.txt w]
 set chain 0
 dict for {clock count} $chains_of_clock {
     set ordered [serpentine [dict get $flops $clock]]

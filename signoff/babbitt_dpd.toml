@@ -70,4 +70,4 @@ reason = "held words, taken on the rising edge of the synchronized request and s
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops and the chains are stitched after the first global placement"
+reason = "scan flops replace the plain flops; the chains are stitched after the first global placement and again along the clock trees once they are built"
