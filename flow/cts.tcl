@@ -59,11 +59,17 @@ report_layout_slack "clock tree, before repair"
 
 # Repair at both corners
 #
-# Every RAM input needs about 50 ps of hold at each corner. The hold margin
-# covers the difference between these estimates and extracted wires.
+# Every RAM input needs about 50 ps of hold at each corner.
+#
+# The hold margin is the measured gap between this stage's estimate and
+# sign-off. On the layout signed off at b7f23e3, the endpoints within 20 ps
+# of hold at FF had up to 7.5 ps less hold at sign-off than this stage's
+# placement estimate gave them (1,278 endpoints, mean +1.3 ps; record
+# clock_tree_scan_order, measured with flow/endpoint_slack.tcl and
+# scripts/slack_gap.py). The margin is that gap rounded up.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement
 

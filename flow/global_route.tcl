@@ -24,7 +24,13 @@ report_layout_slack "global route, before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 8
+# The hold margin is the measured gap between the global-route estimate and
+# sign-off: on the layout signed off at b7f23e3, the endpoints within 20 ps
+# of hold at FF had up to 6.8 ps less hold at sign-off than this estimate
+# (893 endpoints, 1% of them beyond 5.3 ps; record clock_tree_scan_order).
+# Setup needs no margin here: sign-off found at least 4.2 ps more setup
+# slack than this estimate on every endpoint within 60 ps.
+repair_timing -hold -hold_margin 7
 detailed_placement
 check_placement
 global_route -end_incremental
