@@ -135,7 +135,7 @@ ci:
 # project's own checks on the final netlist and DEF. It stops at the first
 # that fails; SIGNOFF OPEN (every failure listed in signoff/pending) goes on.
 
-signoff: final
+signoff: final layout-reports
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 

@@ -9,9 +9,16 @@ load_stage 6_detail_place
 # estimated insertion delay.
 set_wire_rc -clock -layer M5
 
-# Trees, of RVT buffers only as the plan asks of the clock network
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R {*}$clock_tree_options
+# Trees, of RVT buffers only as the plan asks of the clock network. BUFx4
+# is left out: where the builder took it, in the trunk ahead of the clock
+# gates, each one cost 45 to 60 ps at SS, and the gated branches set the
+# insertion delay of the whole tree. A BUFx16f root drives the long wire
+# from the port. These took the mean insertion delay of clk at SS from 295
+# to 282 ps (record clock_tree_scan_order). A sharper slew aim at the
+# leaves (40 ps, 24 sinks a leaf) took it to 279 ps but added some 450 hold
+# buffers, so the leaves keep the tools' settings.
+set clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R {*}$clock_tree_options
 report_cts -out_file $results_dir/reports/cts.rpt
 
 # Scan chains again, now along the trees, ahead of every repair

@@ -148,6 +148,30 @@ $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) $(LAYOUT_FINAL_GDS) &: $(LAYOUT_DIR)
 
 final: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) $(LAYOUT_FINAL_GDS)
 
+# Reports of the final layout: the clock trees at SS and FF in both modes,
+# one corner and mode a session, and the census of the hold buffers
+
+LAYOUT_CLOCK_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(LAYOUT_DIR)/reports/clock_tree_$(corner)_$(mode).txt))
+LAYOUT_HOLD_CENSUS := $(LAYOUT_DIR)/reports/hold_buffers.txt
+
+.PHONY: layout-reports
+layout-reports: $(LAYOUT_CLOCK_REPORTS) $(LAYOUT_HOLD_CENSUS)
+	grep -E '^(clk|ring_clk) +all' $(LAYOUT_CLOCK_REPORTS)
+	head -n 6 $(LAYOUT_HOLD_CENSUS)
+
+clock_report_sdc = $(if $(filter func,$(1)),$(LAYOUT_SDC),$(LAYOUT_SHIFT_SDC))
+
+$(LAYOUT_DIR)/reports/clock_tree_%.txt: $(LAYOUT_DIR)/final.sha256 flow/clock_report.tcl | $(LAYOUT_FINAL_DEF)
+	LAYOUT_RESULTS=$(LAYOUT_DIR) CLOCK_CORNER=$(word 1,$(subst _, ,$*)) CLOCK_MODE=$(word 2,$(subst _, ,$*)) \
+	    CLOCK_SDC=$(call clock_report_sdc,$(word 2,$(subst _, ,$*))) \
+	    $(PNR) -exit flow/clock_report.tcl > $(LAYOUT_DIR)/clock_report_$*.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/clock_report_$*.log; exit 1; }
+	@test -s $@ || { echo "no clock report $@"; exit 1; }
+
+$(LAYOUT_HOLD_CENSUS): $(LAYOUT_DIR)/final.sha256 scripts/hold_buffers.py | $(LAYOUT_FINAL_NETLIST)
+	python3 scripts/hold_buffers.py $(LAYOUT_FINAL_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --json $(LAYOUT_DIR)/reports/hold_buffers.json > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
 
 # Picture of the placed block
 #
