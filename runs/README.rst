@@ -146,6 +146,29 @@ stage gives no such figure.
      - 0
      - 12,302
      - SIGNOFF PASS, 29 checks; the project's own four checks pass
+   * - clock_tree_scan_order
+     - d2a2594
+     - routed, flow extraction
+     - +35.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 12,170
+     - chains follow the tree: scan-link hold buffers 1,955 to 15, all
+       hold buffers 3,217 to 1,568; hold margins from the measured gap;
+       clk insertion at SS 295 to 282 ps
+   * - signoff_closure
+     - d2a2594
+     - routed, sign-off
+     - +41.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,077
+     - SIGNOFF PASS, 28 checks, from a clean clone that ran each stage
+       once; the own four checks pass
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
