@@ -3,7 +3,7 @@
 set layout_corners {SS FF}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 9_detail_route
+load_stage 9_recover
 
 set reports $results_dir/reports
 file mkdir $reports

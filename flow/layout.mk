@@ -90,7 +90,11 @@ $(LAYOUT_DIR)/global_route.sha256: $(LAYOUT_DIR)/cts.sha256 FORCE
 $(LAYOUT_DIR)/detail_route.sha256: $(LAYOUT_DIR)/global_route.sha256 FORCE
 	$(call layout_digest,$< flow/detail_route.tcl $(LAYOUT_COMMON))
 
-$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/detail_route.sha256 FORCE
+$(LAYOUT_DIR)/recover.sha256: $(LAYOUT_DIR)/detail_route.sha256 FORCE
+	$(call layout_digest,$< flow/recover.tcl flow/recover_margins.tcl flow/recover_check.tcl $(LAYOUT_SHIFT_SDC) \
+	    $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/recover.sha256 FORCE
 	$(call layout_digest,$< flow/final.tcl flow/shift_report.tcl flow/stream_gds.py $(LAYOUT_SHIFT_SDC) \
 	    $(LAYOUT_COMMON) $(LAYOUT_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt)
 
@@ -135,7 +139,22 @@ $(LAYOUT_DIR)/9_detail_route.def: $(LAYOUT_DIR)/detail_route.sha256 | $(LAYOUT_D
 	$(call layout_stage,detail_route)
 	grep -E '^(detailed route|worst slack|tns|antenna|routing violations)' $(LAYOUT_DIR)/detail_route.log
 
-$(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) $(LAYOUT_FINAL_GDS) &: $(LAYOUT_DIR)/final.sha256 | $(LAYOUT_DIR)/9_detail_route.def
+# Leakage recovery, with the Vt mix and leakage of the closed design
+# before it
+
+$(LAYOUT_DIR)/9_recover.def: $(LAYOUT_DIR)/recover.sha256 | $(LAYOUT_DIR)/9_detail_route.def
+	$(call layout_stage,recover)
+	$(call layout_stage,recover_check,RECOVER_MODE=func RECOVER_SDC=$(LAYOUT_SDC))
+	mv $(LAYOUT_DIR)/recover_check.log $(LAYOUT_DIR)/recover_check_func.log
+	$(call layout_stage,recover_check,RECOVER_MODE=shift RECOVER_SDC=$(LAYOUT_SHIFT_SDC))
+	mv $(LAYOUT_DIR)/recover_check.log $(LAYOUT_DIR)/recover_check_shift.log
+	$(VT_CHECK) $(LAYOUT_DIR)/9_closed.v > $(LAYOUT_DIR)/reports/vt_closed.txt \
+	    || { cat $(LAYOUT_DIR)/reports/vt_closed.txt; exit 1; }
+	grep -E '^(recovery|worst slack|tns)' $(LAYOUT_DIR)/recover.log
+	grep -hE '^(recovered|worst slack|tns)' $(LAYOUT_DIR)/recover_check_func.log $(LAYOUT_DIR)/recover_check_shift.log
+	tail -n 1 $(LAYOUT_DIR)/reports/vt_closed.txt
+
+$(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) $(LAYOUT_FINAL_GDS) &: $(LAYOUT_DIR)/final.sha256 | $(LAYOUT_DIR)/9_recover.def
 	$(call layout_stage,final)
 	$(call layout_stage,shift_report,SHIFT_STAGE=10_final)
 	python3 flow/stream_gds.py --def $(LAYOUT_FINAL_DEF) --top $(TOP) \
