@@ -17,11 +17,16 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corn
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc)
+HANDOFF_VT_MIX := $(HANDOFF_DIR)/$(TOP)_vt_mix.txt
 
 .PHONY: handoff handoff-lef-check handoff-lef-check-fails handoff-sdc-check-fails
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+# Every view is checked, and each check is also shown to fail on a bad
+# copy of its view, so that a check that has stopped looking is noticed.
+handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_VT_MIX)
 	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_LEF)
+	$(MAKE) --no-print-directory handoff-lef-check-fails handoff-sdc-check-fails
+	tail -n 1 $(HANDOFF_VT_MIX)
 	@ls -l $^
 
 # A handoff session: script, log name, environment. It fails on a
@@ -43,6 +48,13 @@ $(HANDOFF_FINAL_ODB): $(LAYOUT_FINAL_DEF) ;
 $(HANDOFF_DIR)/$(TOP).%: $(LAYOUT_FINAL_DIR)/$(TOP).%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Vt mix and slow-corner leakage of the signed-off netlist
+
+$(HANDOFF_VT_MIX): $(LAYOUT_FINAL_NETLIST) scripts/check_vt.py
+	@mkdir -p $(@D)
+	$(VT_CHECK) $(LAYOUT_FINAL_NETLIST) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
 
 # Abstract LEF with the L-shaped outline and the notch left free. M9 holds
 # only the supply pins, where the chip grid lands, so it is not blocked.
