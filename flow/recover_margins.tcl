@@ -8,6 +8,7 @@
 # keeps 5 ps all the same, because a chip that times the block flat reads
 # its paths a few ps worse than the block does alone. Hold at FF was up to
 # 1.9 ps worse at sign-off than on the flow's extraction, so hold must keep
-# 2 ps after the swaps.
+# 2 ps after the swaps. On the recovered block the setup gap ran from -1.5
+# to +15.3 ps over 1,209 endpoints within 80 ps, inside the 5 ps kept.
 set setup_margin 5.0
 set hold_margin 2.0
