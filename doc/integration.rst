@@ -32,9 +32,12 @@ handshake between the domains must be able to return to idle during a
 reset.
 
 In functional use ``scan_en`` and ``test_mode`` are tied low. In scan
-shift both are high and both clocks run at 100 MHz. Chains 0 to 7 shift
-on clk and chain 8 on ring_clk. The chain lengths are known once the
-chains are stitched and are given with the netlist.
+shift both are high and both clocks run at 100 MHz. Chains 0 to 7 hold
+1,052 flops each and shift on clk, and chain 8 holds 486 flops and shifts
+on ring_clk. Each ``scan_out`` repeats its ``scan_in`` uninverted after
+exactly that many shifts. The chains follow the clock tree, so that
+neighbouring flops of a chain hang on the same leaf buffer, and none of
+them ends on a synchronizer.
 
 
 Resets
@@ -292,20 +295,28 @@ pin positions and layers.
 
 Signals use M1 to M7. M8 and M9 carry only power, in straps at the chip
 grid's pitch over the L. The supply pins VDD and VSS are the M9 straps, and
-the chip grid joins them there. The static drop inside the block is at most
-3% of the supply on each rail (21 mV at 0.7 V), measured from the M9 pins
-at the power of the sustained workload. The chip grid's drop down to
-those pins comes on top, so the chip's IR budget must leave the block its
-3%. The analysis assumes 4 mW for each capture RAM, 5 mW for the workspace
-RAM and 3 mW for the coefficient RAM (24 mW in all). The logic power is not
-measured yet.
+the chip grid joins them there.
+
+The specification allows 3% of the supply as static drop on each rail
+(21 mV at 0.7 V), from the chip's bumps to the cells. Sign-off measures
+the block's part of it from its M9 pins at the power of the sustained
+workload, 58.8 mW at TT, and finds 1.25% (8.8 mV) on VDD (run record
+release_1_0). The chip grid must therefore keep its own drop from the
+bumps to the block's M9 straps under 1.75% (12.2 mV) for each instance,
+with all 16 instances drawing their workload power at once. The figures
+rest on the RAMs' power, which their typical-only views do not give: the
+analysis takes 4 mW for each capture RAM, 5 mW for the workspace RAM and
+3 mW for the coefficient RAM, 24 mW in all, and the Liberty's own figures
+bring the RAMs to 41.0 mW of the 58.8 mW. Both the power and the drop are
+estimates until the RAMs have real views.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views to ``build/handoff/``, all from the one
-routed database that ``make final`` leaves.
+routed database that ``make final`` leaves after leakage recovery and
+fill. That is the database that ``make signoff`` signs off.
 
 ============================== ==================================================== ==========================================
 File                           Contents                                             Made by
@@ -327,6 +338,8 @@ File                           Contents                                         
 ``babbitt_dpd_shift.sdc``                                                           reading the mode's SDC at both corners
 ``constraints/func.sdc``,      the mode files as kept, with the reasons for every   copies
 ``constraints/shift.sdc``      exception
+``babbitt_dpd_vt_mix.txt``     Vt mix and SS leakage of the standard cells of the   ``scripts/check_vt.py`` on the final
+                               netlist, by flavour                                  netlist
 ============================== ==================================================== ==========================================
 
 Each timing view is written in a session with only its own corner loaded,
@@ -336,8 +349,29 @@ without its ``set_driving_cell`` lines, since the model would otherwise
 count the driver of the clock port into every arc. Their arcs already
 include the block's on-chip variation (5% on cells and wires, 10% on the
 RAMs), so a chip-level derate on the block's cell would count it twice.
-Every port arc is related to its own clock. The model leaves out the
-bounds between clk and ring_clk, which cover only paths inside the block.
+Every port arc is related to its own clock.
+
+The models do not carry the block's timing exceptions, because they cover
+paths inside the block, from the reset ports and between the two clocks.
+A chip that times the block only through its Liberty views needs nothing
+more. A chip that times it flat, from the netlist and SPEF, must apply
+them as the block's constraints do, in both modes:
+
+::
+
+    set reset_inputs [get_ports {rst_n ring_rst_n}]
+    set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+    set_false_path -hold -from $reset_inputs
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+The values are in ps, with the block's own port names, and the clock
+names are those of the chip's clocks at ``clk`` and ``ring_clk``. The
+bounds between the clocks keep every word that crosses in a handshake
+within one clk period of its flops, and the hold exceptions rest on the
+handshake, which holds each word stable until the receiver has taken it.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 resistance and capacitance, and the corners differ only in cell delays.
@@ -362,9 +396,10 @@ a pattern needs them escaped.
 ``make handoff`` also checks the LEF against the outline and the final
 DEF: the size, the OVERLAP polygon, no obstruction or pin shape in the
 notch, the supply pins on M9 only and every signal pin on the layer that
-the DEF gives it. ``make handoff-lef-check-fails`` and
-``make handoff-sdc-check-fails`` show that the LEF check and the read-back
-comparison fail on a bad copy.
+the DEF gives it. It then feeds the LEF check a copy without the outline
+and with an obstruction in the notch, and the read-back comparison an SDC
+whose core clock is 10% faster, and fails unless both checks fail on
+them.
 
 The RAMs' Liberty is typical only and carries a 10% derate. Timing figures
 that rest on the RAMs, in the Liberty views too, are estimates.

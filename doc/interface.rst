@@ -39,7 +39,8 @@ Port                         Dir   Width Clock      Function
 
 Every input is sampled and every output driven at the rising edge of its
 clock. All functional outputs come straight from flops. ``scan_out`` is
-tied low in the RTL and joined to the chains in the layout.
+tied low in the RTL and joined to the chains in the layout, where chains 0
+to 7 hold 1,052 flops each and chain 8 holds 486.
 
 Capture input
 -------------

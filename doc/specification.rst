@@ -623,8 +623,11 @@ Scan
 ----
 
 Every flop except those of ``sync_2ff`` and ``reset_sync`` becomes a scan
-flop after the floorplan. Eight chains run on ``clk`` and one on
-``ring_clk``, stitched by location after the first global placement. In
+flop after the floorplan. Eight chains of 1,052 flops run on ``clk`` and
+one of 486 on ``ring_clk``. They are stitched by location after the first
+global placement and again along the clock trees once these are built,
+so that consecutive flops of a chain share a leaf buffer wherever they
+can and the short links need no hold buffers. In
 the RTL ``scan_out`` is tied low. ``test_mode`` makes both resets come
 straight from their ports.
 
@@ -946,14 +949,19 @@ The flops, the clock gates and the buffers and inverters of both trees are
 RVT, so that the trees' delays track the flops across the corners and the
 tree adds no SLVT cells to the mix.
 
-In the first routed layout (run record signoff_first) the ``clk`` tree has
-354 buffers for 8,429 sinks behind its six gates, with the clock wires on
-M5, and the ``ring_clk`` tree 18 buffers for 493 sinks. The tree builder
-is held to 25 ps of skew and a 50 ps slew aim. The mean arrival of ``clk``
-at the port registers is 270 ps at SS and 141 ps at FF, and no port
-register lies more than 10.6 ps from it. The RAM clock pins hang on leaf
-buffers of the register tree and arrive 5 to 8 ps ahead of the register
-mean at SS. The clock slew at the register pins is at most 32.6 ps at TT.
+In the signed-off layout (run records clock_tree_scan_order and
+signoff_closure) the ``clk`` tree has 363 buffers for 8,429 sinks behind
+its six gates, with the clock wires on M5, and the ``ring_clk`` tree 22
+buffers for 493 sinks. The trees are RVT buffers from BUFx6f to BUFx16f,
+held to 25 ps of skew and a 50 ps slew aim. The gated branches have five
+buffers and the gate between the port and a register, and the ungated
+ones five or six. The mean late arrival of ``clk`` at the register clock
+pins is 282 ps at SS and 151 ps at FF, with 20.5 and 14.9 ps between the
+earliest and the latest pin. Sign-off's mean arrival at the port registers
+is 259 ps at SS, and no port register lies more than 7.5 ps from it. The
+RAM clock pins hang on leaf buffers of the register tree and arrive about
+11 ps ahead of the register mean at SS. The clock slew at the register
+pins is at most 34.3 ps at TT.
 
 Threshold voltages
 ------------------
@@ -966,13 +974,31 @@ logic                             RVT and LVT
 logic that misses with LVT        SLVT, only where slack needs it
 ================================= ==========================================
 
-The lane multipliers, the one-cycle 48-bit accumulate and the FMA are
-expected to pull towards SLVT. Once timing closes, leakage is recovered by
-swapping cells towards RVT in order of slack until the mix holds, with
-setup and hold still met in ``func`` and ``shift`` at SS and FF. At sign-off
-SLVT is at most 25% and RVT at least 35% of the standard cells, with fill,
-tap and decap cells excluded. At the 45,176 cells of the placement at three
-lanes that is at most 11,294 SLVT and at least 15,812 RVT cells, and the
-flops and the clock tree count towards the RVT share. The placement holds
-77.1% RVT, 22.9% LVT and no SLVT. The mix and the SS leakage are reported
-before and after the recovery.
+The lane multipliers, the one-cycle 48-bit accumulate and the FMA were
+expected to pull towards SLVT, but the block closed without any. At
+sign-off SLVT is at most 25% and RVT at least 35% of the standard cells,
+with fill, tap and decap cells excluded, and the flops and the clock tree
+count towards the RVT share.
+
+Once timing closes, leakage is recovered on the routed block. Every LVT or
+SLVT cell is swapped to its RVT twin, most slack first, and a swap stays
+only if each pin of the cell and each output that drives it keeps 5 ps of
+setup at SS and FF under the ``func`` constraints. Swaps on paths that
+still fall under 5 ps are taken back, and ``shift`` and hold are checked
+afterwards. A twin has the same footprint and pins, so nothing moves and
+no wire changes. On the two closed layouts measured, sign-off's setup
+slack was 1 to 14 ps above the flow's on every endpoint within 80 ps, so
+the gap itself asks for no margin. The 5 ps are kept for a chip that times
+the block flat, and on the recovered block they also covered four
+endpoints that read up to 1.5 ps worse at sign-off than in the flow.
+
+=================== ============ ============ =========== ==============
+Netlist             RVT          LVT          SLVT        SS leakage
+=================== ============ ============ =========== ==============
+closed design       79.9%        20.1%        0%          219.6 uW
+after recovery      93.8%        6.2%         0%          146.9 uW
+=================== ============ ============ =========== ==============
+
+The leakage is that of the 47,318 standard cells in the slow-corner
+Liberty, from our own check (run record leakage_recovery). The six RAMs
+add 773 uW from their typical-only views.

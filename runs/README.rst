@@ -169,6 +169,17 @@ stage gives no such figure.
      - 12,077
      - SIGNOFF PASS, 28 checks, from a clean clone that ran each stage
        once; the own four checks pass
+   * - leakage_recovery
+     - d7c7e08
+     - recovered, sign-off
+     - +8.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,077
+     - 6,604 LVT cells to RVT, SS leakage 219.6 to 146.9 uW, RVT 93.8%;
+       SIGNOFF PASS, 28 checks, and the hand-off views built
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
