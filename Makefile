@@ -115,12 +115,15 @@ unit-test:
 bench:
 	bash tb/run.sh
 
-function:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/function
+# The goals include the die area, which the placement check measures, so
+# this partial run judges the placed DEF as well.
+function: $(LAYOUT_PLACED_DEF)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,placement,goals \
+	    -D build=$(BUILD) -D def_file=layout/6_detail_place.def --out $(BUILD)/signoff/function
 
 # The whole CI sequence, one step after the other (.ci/run calls each step
 # on its own and counts them)
-CI_STEPS := lint model-test cases-check unit-test function place floorplan-check floorplan-check-fails equiv early
+CI_STEPS := lint model-test cases-check unit-test place function floorplan-check floorplan-check-fails equiv early
 
 ci:
 	@failed=0; passed=0; \

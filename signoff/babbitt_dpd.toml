@@ -4,13 +4,15 @@ include = "signoff/babbitt_dpd.limits.toml"
 design = "design.json"
 
 # The build folder of the run to judge: -D build=build/NAME for a make
-# run with BUILD=build/NAME
+# run with BUILD=build/NAME. The DEF within it is the final one; a partial
+# run on the placement alone gives -D def_file=layout/6_detail_place.def.
 [vars]
 build = "build"
+def_file = "final/babbitt_dpd.def"
 
 [files]
 synth = "$build/synth/babbitt_dpd.v"
-def = "$build/final/babbitt_dpd.def"
+def = "$build/$def_file"
 gds = "$build/final/babbitt_dpd.gds"
 
 # Modes
