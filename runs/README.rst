@@ -180,6 +180,28 @@ stage gives no such figure.
      - 12,077
      - 6,604 LVT cells to RVT, SS leakage 219.6 to 146.9 uW, RVT 93.8%;
        SIGNOFF PASS, 28 checks, and the hand-off views built
+   * - ci_release
+     - 6fd0c6d
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10 of 10 steps on a clean clone; the partial sign-off run now
+       judges the placed DEF for the outline goal
+   * - release_1_0
+     - 6fd0c6d
+     - recovered, sign-off
+     - +8.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,077
+     - release: SIGNOFF PASS with the release bars, 29 checks, nothing
+       open; own checks pass; every hand-off view built and checked
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
