@@ -237,7 +237,9 @@ Each budget below is the part of the clock period left outside the block,
 counted from the mean clock arrival at the block's port registers. The clock
 insertion delay from the ``clk`` or ``ring_clk`` pin to those registers is
 inside the block and is given by the Liberty views, so the chip's tree is
-balanced against it. The minimum outside delay is 0 for all ports, so a
+balanced against it. At sign-off that mean arrival is 259 ps at SS and
+139 ps at FF for ``clk``, and 129 ps and 70 ps for ``ring_clk``, and no
+port register lies more than 7.5 ps from it (run record release_1_0). The minimum outside delay is 0 for all ports, so a
 neighbour may change an input right at the clock edge.
 
 =============================================== ============= =========== =============
