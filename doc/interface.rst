@@ -4,7 +4,9 @@ Babbitt-DPD interface description
 
 This page gives everything that is seen at the ports and in the registers
 of ``babbitt_dpd``. The arithmetic behind the results is in the
-Babbitt-DPD specification.
+Babbitt-DPD specification. It describes interface version 2, which release
+1.1 implements. Release 1.0 implements version 1, which differs only in
+the registers (section Interface versions).
 
 Ports
 =====
@@ -131,7 +133,7 @@ Registers
 ======= ============== ====== ============ =========================================
 Address Name           Access Reset        Content
 ======= ============== ====== ============ =========================================
-0x00    ID             RO     0xBD0100LL   [31:24] 0xBD, [23:16] version 1,
+0x00    ID             RO     0xBD0200LL   [31:24] 0xBD, [23:16] version 2,
                                            [7:0] number of lanes (LL)
 0x01    DAMPING        RW     0x00000000   damping factor lambda, binary32
 0x02    STEP           RW     0x3F800000   step size mu, binary32 (1.0)
@@ -144,14 +146,33 @@ Address Name           Access Reset        Content
                                            512th sample; 0 for none
 0x07    CONFIG         RW     0            [1:0] BRANCH, [2] LOAD_IDENTITY
 0x08    COMMAND        WO     0            [0] START, [1] ABORT; reads as 0
-0x09    STATUS         RO     0            [3:0] status code, [4] COMMAND_BUSY
+0x09    STATUS         RO     0            [3:0] status code, [4] COMMAND_BUSY,
+                                           [5] MEASURED
 0x0A    ITERATIONS     RO     0            [7:0] updates in the current or last run
 0x0B    ENERGY         RO     0            E of the most recent pass 0, binary32
+0x0C    ENERGY_FIRST   RO     0            E of the first pass 0 of the current or
+                                           last run, binary32
 ======= ============== ====== ============ =========================================
 
-Bits not listed read as 0 and ignore writes. E is the sum of abs(e(n))^2
-over the 512 samples of a capture, with e in real units, so a THRESHOLD of
-0.5 stops a run whose mean squared error is below about 0.001.
+Bits not listed read as 0 and ignore writes. Addresses 0x0D to 0x1F hold
+no register. E is the sum of abs(e(n))^2 over the 512 samples of a
+capture, with e in real units, so a THRESHOLD of 0.5 stops a run whose
+mean squared error is below about 0.001.
+
+ENERGY and ENERGY_FIRST take the E of a pass 0 that finishes while its run
+is still in progress. ENERGY takes every such E. ENERGY_FIRST takes only
+the first of each run, and MEASURED is set at the same time. MEASURED is
+cleared when a run starts, that is when a START passes its checks, and
+ENERGY_FIRST is left as it was. So with MEASURED set, ENERGY_FIRST and
+ENERGY both belong to the current or last run, and ENERGY / ENERGY_FIRST is
+what that run gained. With MEASURED clear, both still belong to the run
+before, or hold their reset value 0. E = 0 is a legal value, so only
+MEASURED tells whether the present run has been measured.
+
+For example, run A converges after two updates with ENERGY_FIRST = 2.0,
+ENERGY = 0.5 and MEASURED set. Run B then starts and is aborted during its
+first capture. STATUS reads ABORTED with MEASURED clear, and ENERGY_FIRST
+and ENERGY still read 2.0 and 0.5, the pair of run A.
 
 Status codes
 ------------
@@ -212,9 +233,16 @@ transfer                             sent, then the run ends with ABORTED.
 ABORT while idle                     Ignored.
 ``cap_start`` while not armed        Ignored.
 ``cap_start`` during a capture       Ignored; the capture goes on.
-read of STATUS, ITERATIONS or ENERGY Returns the value before or after the change,
-while it changes                     never a mix of the two. Two reads may come from
+read of STATUS, ITERATIONS, ENERGY   Returns the value before or after the change,
+or ENERGY_FIRST while it changes     never a mix of the two. Two reads may come from
                                      different updates.
+START refused (PARAM_ERROR or        MEASURED, ENERGY_FIRST and ENERGY are left as
+UNINIT_ERROR)                        they were.
+ABORT or TIMEOUT before the run's    MEASURED stays clear, and ENERGY_FIRST and
+first pass 0                         ENERGY keep the values of the run before.
+pass 0 that drains after an ABORT    Writes neither ENERGY nor ENERGY_FIRST.
+write to ENERGY_FIRST (0x0C)         Refused with ERROR, like a write to any
+                                     read-only register.
 core reset during a coefficient set  ``coef_valid`` falls at the third rising clk
                                      edge after ``rst_n`` falls; a transfer at that
                                      edge or before is recorded. The actuator may
@@ -225,6 +253,9 @@ flight                               repeated; one that reaches the core during 
                                      reset is discarded.
 ring reset during a frame            The frame is lost from this node on; the run
                                      goes on.
+read of STATUS, ITERATIONS, ENERGY   Returns the reset value (0) until the core's
+or ENERGY_FIRST just after a ring    next status update arrives, at most 12
+reset alone                          ring_clk cycles after the ring leaves reset.
 ==================================== =================================================
 
 Resets
@@ -233,9 +264,9 @@ Resets
 ======================= =========================================== =================
 Reset                   Minimum length                              Effect
 ======================= =========================================== =================
-``rst_n``               32 clk cycles and 4 ring_clk cycles,         core to IDLE
-                        whichever is longer, with both clocks
-                        running
+``rst_n``               32 clk cycles and 4 ring_clk cycles,         core to IDLE,
+                        whichever is longer, with both clocks        ENERGY_FIRST to 0
+                        running                                      and MEASURED clear
 ``ring_rst_n``          8 ring_clk cycles, with both clocks running  registers to their
                                                                      reset values
 ======================= =========================================== =================
@@ -248,3 +279,23 @@ earlier, or straddles the release, is dropped from this node on. The core
 ignores ``cap_*`` and ``coef_ready`` while in reset and starts idle, so
 after a core reset the next capture and the next coefficient follow a
 START.
+
+Interface versions
+==================
+
+=========== ======= ==========================================================
+Version     Release Registers
+=========== ======= ==========================================================
+1           1.0     ID reads 0xBD0100LL. No ENERGY_FIRST, and STATUS bit 5
+                    reads 0. Address 0x0C holds no register, so a read or
+                    write there returns ERROR.
+2           1.1     ID reads 0xBD0200LL. ENERGY_FIRST at 0x0C and MEASURED in
+                    STATUS bit 5, as above.
+=========== ======= ==========================================================
+
+The ports, the frame format, the timing of every transfer and all other
+registers are the same in both versions. Software tells them apart by the
+version field of ID. Under version 1 the gain of a run can only be taken
+from two reads of ENERGY, the first just after the run's first pass 0,
+which a slow ring poll can miss.
+

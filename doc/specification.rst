@@ -409,6 +409,14 @@ The core also reports the number of updates of the current or last run and
 the E of the most recent pass 0 that finished while its run was still in
 progress. The E of a pass 0 that drains after an ABORT is not reported.
 
+Interface version 2 adds the E of the first such pass 0 of the current or
+last run (ENERGY_FIRST) and a flag, MEASURED. The flag is cleared in the
+cycle in which a START passes step 1, and set together with the write of
+ENERGY_FIRST by the run's first pass 0. A refused START touches neither.
+ENERGY_FIRST is never cleared by a start, so until the new run's first
+pass 0 it still holds the E of the run before, and so does ENERGY. Version
+1 has neither register.
+
 
 Clocks, resets and crossings
 ============================
@@ -454,7 +462,8 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset alone stops any run, capture, pass or solve, returns the core
-to IDLE and marks every branch as not written since reset. The coefficient
+to IDLE, clears the first E of the run and MEASURED, and marks every branch
+as not written since reset. The coefficient
 RAM keeps its contents but a start needs load-identity again, since the
 actuator may hold a partial set. ``coef_valid`` falls at the third rising
 edge of clk after ``rst_n`` falls, the first edge at which the early reset
@@ -470,8 +479,10 @@ A ring reset alone returns the ring's registers to their reset values,
 drops any frame in flight, and clears ``ring_out_valid`` at the third
 rising edge of ring_clk after ``ring_rst_n`` falls. The core continues its run, which uses its own
 snapshot. A command whose request rose before the ring reset is executed.
-The STATUS register is refilled by the core's next status update, within
-about ten ring_clk cycles after the ring leaves reset.
+STATUS, ITERATIONS, ENERGY and ENERGY_FIRST read their reset value 0 until
+the core's next status update refills them, at most 12 ring_clk cycles
+after the ring leaves reset (the interface description's table of requests
+that meet).
 
 Crossings
 ---------
@@ -482,7 +493,9 @@ Two four-phase handshakes cross between the domains, and only through
 - command, ring to core: {START, ABORT} with the configuration snapshot
   (damping, step, threshold, iteration limit, settle count, capture
   timeout, branch, load-identity), 149 bits;
-- status, core to ring: the status code, the update count and E, 44 bits.
+- status, core to ring: the status code, the update count, E, and in
+  version 2 the first E of the run and MEASURED, 77 bits ({MEASURED,
+  first E, code, count, E}, with version 1's 44 bits at [43:0]).
 
 The sender loads its data register, which is not reset, and then raises
 the request. The receiver's acknowledge is its synchronized copy of the
@@ -497,7 +510,7 @@ edge on the other.
 
 The core sends its status continuously: whenever the status handshake is
 idle it loads the present status and raises the request. The ring's
-STATUS, ITERATIONS and ENERGY registers therefore lag the core by at most
+STATUS, ITERATIONS, ENERGY and ENERGY_FIRST registers therefore lag the core by at most
 a few ring_clk cycles, and a ring read returns either the old or the new
 value of a register, never a mix.
 
