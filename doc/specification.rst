@@ -417,6 +417,13 @@ ENERGY_FIRST is never cleared by a start, so until the new run's first
 pass 0 it still holds the E of the run before, and so does ENERGY. Version
 1 has neither register.
 
+Both energies are written in the cycle in which the converter delivers
+pass 0's E while the sequencer is still in its pass state. An ABORT is
+noted one cycle before the sequencer acts on it, so an E that arrives in
+that cycle is still reported, with MEASURED, and the run then ends
+ABORTED. Every E that arrives later drains and is not reported, as in
+version 1.
+
 
 Clocks, resets and crossings
 ============================
@@ -745,7 +752,8 @@ send_done                       out   pulse at the 16th transfer
 
 =============================== ===== ==========================================
 cmd_valid, cmd_data[148:0]      in    a command from ``dpd_cdc``
-status_data[43:0]               out   {code[3:0], iterations[7:0], E[31:0]}
+status_data[76:0]               out   {measured, first E[31:0], code[3:0],
+                                      iterations[7:0], E[31:0]}
 cap_arm, cap_disarm, cap_done   out,  to and from the capture
                                 in
 pass_start, pass_index          out   to the basis generator
@@ -771,10 +779,10 @@ step[31:0], damping[31:0]}, from bit 148 down to bit 0.
 ring_clk, ring_rst_n            in    ring side clock and reset
 cmd_send, cmd_word[148:0]       in    ring side: pulse, send a command
 cmd_busy                        out   ring side: a command is in flight
-status_valid, status_word[43:0] out   ring side: pulse, a new status
+status_valid, status_word[76:0] out   ring side: pulse, a new status
 clk, rst_n                      in    core side clock and reset
 cmd_valid, cmd_data[148:0]      out   core side: pulse, a command arrived
-status_data[43:0]               in    core side: the present status
+status_data[76:0]               in    core side: the present status
 =============================== ===== ==========================================
 
 ``dpd_ring``: the ring ports, and cmd_send, cmd_word, cmd_busy,
