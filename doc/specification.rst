@@ -418,11 +418,11 @@ pass 0 it still holds the E of the run before, and so does ENERGY. Version
 1 has neither register.
 
 Both energies are written in the cycle in which the converter delivers
-pass 0's E while the sequencer is still in its pass state. An ABORT is
-noted one cycle before the sequencer acts on it, so an E that arrives in
-that cycle is still reported, with MEASURED, and the run then ends
-ABORTED. Every E that arrives later drains and is not reported, as in
-version 1.
+pass 0's E while the sequencer is still in its pass state. An ABORT takes
+the sequencer out of that state two clk cycles after the command reaches
+the core, so an E that arrives in the command's cycle or the next is
+still reported, with MEASURED, and the run then ends ABORTED. Every E that
+arrives later drains and is not reported, as in version 1.
 
 
 Clocks, resets and crossings
