@@ -65,3 +65,12 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	cd $(EQUIV_REAL) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    tail -n 3 $(EQUIV_REAL)/run.log; exit $$status
 	cp $< $@
+
+# Synthesis of the ECO's patched RTL, with release 1.0's script and settings
+
+$(ECO_SYNTH_NETLIST): export SYNTH_LIBS := $(SYNTH_LIBS)
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	$(GATESYN) tools/synth.tcl $(ECO_DESIGN) $(FUNC_SDC) $(ECO_SYNTH_DIR) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046|^worst|^total' $(ECO_SYNTH_DIR)/synth.log
