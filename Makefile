@@ -67,6 +67,7 @@ export LAYOUT_SDC := $(FUNC_SDC)
 export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/layout.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
 	@test -n "$(LAYOUT_FLOORPLAN)" || { echo "flow/layout.mk gives no floorplan stage"; exit 1; }
