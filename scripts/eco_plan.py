@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Functional ECO plan: the logic of a resynthesized netlist that differs from the released one, as edits of the released layout.
 
-Both synthesized netlists are simulated on the same random values of their
-leaves (register outputs by register name, input ports, RAM outputs). An
-endpoint (a register's D, a clock gate's enable, a RAM input) whose values
-differ, or that is new, is rebuilt. Its new cone is taken from the new
-netlist down to the first nets whose values some released net already has,
-and those released nets are found in the layout by the name of the cell
-that drives them. The plan is written as Tcl lists for the ECO stage.
+Both synthesized netlists and the layout's netlist are simulated on the
+same random values of their leaves (register outputs by register name,
+input ports, RAM outputs). An endpoint (a register's D, a clock gate's
+enable, a RAM input) whose values differ between the two synthesized
+netlists, or that is new, is rebuilt. Its new cone is taken from the new
+netlist down to the first nets whose values some net of the layout
+already has. The plan is written as Tcl lists for the ECO stage.
 """
 
 import argparse
@@ -252,7 +252,8 @@ class Plan:
     def __init__(self, released, resynthesized, layout, functions, prefix):
         self.old = released
         self.new = resynthesized
-        self.layout = layout
+        self.layout_logic = layout
+        self.layout = layout.netlist
         self.functions = functions
         self.prefix = prefix
         self.cells = {}        # new instance -> master
@@ -266,31 +267,25 @@ class Plan:
         self.avoid = set()     # released nets that would take too many new loads
 
         self.layout_registers = {}
-        for instance, (cell, _) in layout.instances.items():
+        for instance, (cell, _) in self.layout.instances.items():
             if FLOP.match(cell):
                 self.layout_registers[register_name(instance)] = instance
 
-        # Released nets by their values, kept only where the layout still
-        # has the driving cell with the same function
+        # Nets of the layout by their values. The layout is simulated on
+        # the same leaves, because its repairs rebuilt some of the
+        # synthesized cells under their old names, with an inverted output.
+        # A released net that kept its synthesized name and its values is
+        # taken first, so that the new logic joins the net it would have
+        # joined in the synthesized netlist rather than a far copy of it.
         self.by_value = {}
-        for net, value in released.values.items():
-            if not balanced(value) or value in self.by_value:
-                continue
-            target = self.layout_net_of_released(net)
-            if target is not None:
-                self.by_value[value] = target
-
-    def layout_net_of_released(self, net):
-        driver, pin = self.old.netlist.driver.get(net, (None, None))
-        if driver is None:
-            return None
-        if driver == "PORT":
-            return net if net in self.layout.ports else None
-        if driver not in self.layout.instances:
-            return None
-        if function_of(self.layout.cell(driver)) != function_of(self.old.netlist.cell(driver)):
-            return None
-        return self.layout.pin_net(driver, pin)
+        for net in sorted(released.values):
+            value = released.values[net]
+            if balanced(value) and value not in self.by_value and layout.values.get(net) == value:
+                self.by_value[value] = net
+        for net in sorted(layout.values):
+            value = layout.values[net]
+            if balanced(value) and value not in self.by_value:
+                self.by_value[value] = net
 
     def new_net(self, hint):
         name = "%s_net_%d" % (self.prefix, len(self.new_nets))
@@ -451,6 +446,50 @@ class Plan:
         for instance in self.flops:
             self.new.clock_of(instance)
 
+    def verify(self, directions):
+        """Simulate the layout with the plan's edits and hold every endpoint to the resynthesized netlist's values."""
+        layout = self.layout
+        patched = Netlist.__new__(Netlist)
+        patched.top = layout.top
+        patched.ports = dict(layout.ports)
+        patched.aliases = list(layout.aliases)
+        patched.instances = {name: (cell, dict(pins)) for name, (cell, pins) in layout.instances.items()}
+        for name, master in self.cells.items():
+            patched.instances[name] = (master, {})
+        for name, (master, _, _) in self.flops.items():
+            patched.instances[name] = (master, {})
+        for instance, pin, net in self.connections + self.reconnect:
+            patched.instances[instance][1][pin] = net
+        patched.driver = {}
+        patched.loads = defaultdict(list)
+        for name, (cell, pins) in patched.instances.items():
+            for pin, net in pins.items():
+                if CONSTANT.match(net):
+                    continue
+                if directions[cell][pin] == "OUTPUT":
+                    if net in patched.driver:
+                        raise PlanError("the plan gives net %s a second driver, %s/%s" % (net, name, pin))
+                    patched.driver[net] = (name, pin)
+                else:
+                    patched.loads[net].append((name, pin))
+        for net, kind in patched.ports.items():
+            if kind == "input":
+                patched.driver[net] = ("PORT", net)
+        logic = Logic(patched, self.functions, self.new.macros)
+        ends = logic.endpoints()
+        wrong = []
+        for key, (instance, pin, net) in self.new.endpoints().items():
+            if key.startswith("port:scan_out"):
+                continue
+            if key not in ends:
+                raise PlanError("endpoint %s is missing from the edited layout" % key)
+            if logic.value(ends[key][2]) != self.new.value(net):
+                wrong.append(key)
+        if wrong:
+            raise PlanError("%d endpoints of the edited layout differ from the resynthesized netlist, such as %s"
+                            % (len(wrong), wrong[0]))
+        self.verified = len(self.new.endpoints())
+
     def write(self, handle):
         def words(items):
             return " ".join(tcl_word(item) for item in items)
@@ -487,6 +526,7 @@ class Plan:
             "released nets reused by their values: %d" % self.reused,
             "released nets not reused, for their load: %d" % len(self.avoid),
             "new nets: %d" % len(self.new_nets),
+            "endpoints of the edited layout equal to the resynthesized netlist's on random values: %d" % self.verified,
             "new cells by function: " + ", ".join("%s %d" % item for item in sorted(masters.items())),
         ]
         lines += ["changed endpoint %s" % key for key in self.changed]
@@ -513,9 +553,10 @@ def main():
         macros = set(arguments.macro)
         released = Logic(Netlist(arguments.released, directions), functions, macros)
         resynthesized = Logic(Netlist(arguments.resynthesized, directions), functions, macros)
-        layout = Netlist(arguments.layout, directions)
+        layout = Logic(Netlist(arguments.layout, directions), functions, macros)
         plan = Plan(released, resynthesized, layout, functions, arguments.prefix)
         plan.build()
+        plan.verify(directions)
     except (NetlistError, PlanError, OSError) as error:
         print("eco plan: FAIL, %s" % error)
         return 1
@@ -523,7 +564,7 @@ def main():
         plan.write(handle)
     summary = plan.summary()
     Path(arguments.report).write_text(summary)
-    print("".join(line + "\n" for line in summary.splitlines()[:7]), end="")
+    print("".join(line + "\n" for line in summary.splitlines()[:9]), end="")
     return 0
 
 
