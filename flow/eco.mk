@@ -25,7 +25,7 @@ ECO_REPORTS := $(ECO_LAYOUT_DIR)/reports
 ECO_BASE_SOURCES := design.json $(sort $(shell find rtl tb tests -type f))
 
 .PHONY: eco eco-sources eco-synth eco-plan eco-final eco-reports eco-start-check eco-start-check-fails
-.PHONY: own-checks-eco1
+.PHONY: own-checks-eco1 eco-frozen-check eco-frozen-check-fails
 
 # Patched sources
 
@@ -68,7 +68,7 @@ eco-start-check-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS)
 	mkdir -p $(ECO_DIR)/start_fails/final
 	cp $(LAYOUT_FINAL_GDS) $(ECO_DIR)/start_fails/final/
 	python3 tests/cases/checks/def_nudge.py $(LAYOUT_FINAL_DEF) $(ECO_DIR)/start_fails/final/$(TOP).def
-	$(call eco_start_check,$(ECO_DIR)/start_fails) > $(ECO_DIR)/start_fails/check.log 2>&1; \
+	( $(call eco_start_check,$(ECO_DIR)/start_fails) ) > $(ECO_DIR)/start_fails/check.log 2>&1; \
 	    status=$$?; cat $(ECO_DIR)/start_fails/check.log; \
 	    test $$status -ne 0 && grep -q 'is not release 1.0' $(ECO_DIR)/start_fails/check.log
 
@@ -104,7 +104,8 @@ endef
 
 $(ECO_LAYOUT_DIR)/eco_edit.sha256: $(ECO_DIR)/plan.sha256 $(LAYOUT_DIR)/final.sha256 FORCE
 	$(call layout_digest,$(ECO_DIR)/plan.sha256 $(LAYOUT_DIR)/final.sha256 $(ECO_START_DIGESTS) flow/eco_edit.tcl \
-	    flow/eco_route.tcl flow/eco_join.tcl scripts/def_splice.py flow/eco_check.tcl flow/recover_margins.tcl \
+	    flow/eco_route.tcl flow/eco_join.tcl flow/eco_repair.tcl scripts/def_splice.py flow/eco_check.tcl \
+	    flow/recover_margins.tcl \
 	    $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(ECO_LAYOUT_DIR)/eco_final.sha256: $(ECO_LAYOUT_DIR)/eco_edit.sha256 FORCE
@@ -119,12 +120,13 @@ $(ECO_LAYOUT_DIR)/11_eco_route.def: $(ECO_LAYOUT_DIR)/eco_edit.sha256 | $(ECO_PL
 	python3 scripts/def_splice.py $(ECO_LAYOUT_DIR)/11_eco_placed.def $(ECO_LAYOUT_DIR)/11_eco_routed_nets.def \
 	    --held $(ECO_REPORTS)/eco_held.txt --out $(ECO_LAYOUT_DIR)/11_eco_spliced.def
 	$(call eco_stage,eco_join,ECO_SPLICED_DEF=$(ECO_LAYOUT_DIR)/11_eco_spliced.def)
+	$(call eco_stage,eco_repair)
 	$(call eco_stage,eco_check,ECO_STAGE=11_eco_route ECO_MODE=func ECO_SDC=$(LAYOUT_SDC))
 	mv $(ECO_LAYOUT_DIR)/eco_check.log $(ECO_LAYOUT_DIR)/eco_check_func.log
 	$(call eco_stage,eco_check,ECO_STAGE=11_eco_route ECO_MODE=shift ECO_SDC=$(LAYOUT_SHIFT_SDC))
 	mv $(ECO_LAYOUT_DIR)/eco_check.log $(ECO_LAYOUT_DIR)/eco_check_shift.log
 	grep -hE '^(eco|routing violations)' $(ECO_LAYOUT_DIR)/eco_edit.log $(ECO_LAYOUT_DIR)/eco_route.log \
-	    $(ECO_LAYOUT_DIR)/eco_join.log
+	    $(ECO_LAYOUT_DIR)/eco_join.log $(ECO_LAYOUT_DIR)/eco_repair.log
 	grep -hE '^(eco block|worst slack|tns)' $(ECO_LAYOUT_DIR)/eco_check_func.log $(ECO_LAYOUT_DIR)/eco_check_shift.log
 
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_GDS) &: $(ECO_LAYOUT_DIR)/eco_final.sha256 | $(ECO_LAYOUT_DIR)/11_eco_route.def
@@ -181,3 +183,18 @@ $(ECO_REPORTS)/vt_mix.txt: $(ECO_LAYOUT_DIR)/eco_final.sha256 | $(ECO_FINAL_NETL
 own-checks-eco1: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST)
 	$(MAKE) --no-print-directory own-checks FINAL_NETLIST=$(ECO_FINAL_NETLIST) FINAL_DEF=$(ECO_FINAL_DEF) \
 	    CHECKS_DIR=$(ECO_DIR)/checks
+
+# The committed [frozen] table of the ECO's sign-off configuration against
+# the build's new flops and removed cells, and the same check on a list
+# with one removed cell more
+
+ECO_FROZEN = python3 scripts/eco_frozen.py --plan-report $(ECO_DIR)/plan.txt --start '$$build/final/babbitt_dpd.def'
+
+eco-frozen-check: $(ECO_FINAL_DEF)
+	$(ECO_FROZEN) --removed $(ECO_REPORTS)/eco_removed.txt --check signoff/$(TOP)_eco1.frozen.toml
+
+eco-frozen-check-fails: $(ECO_FINAL_DEF)
+	{ cat $(ECO_REPORTS)/eco_removed.txt; echo "u_ring.not_removed BUFx2_ASAP7_75t_R"; } > $(ECO_DIR)/removed_one_more.txt
+	$(ECO_FROZEN) --removed $(ECO_DIR)/removed_one_more.txt --check signoff/$(TOP)_eco1.frozen.toml \
+	    > $(ECO_DIR)/frozen_fails.log; status=$$?; cat $(ECO_DIR)/frozen_fails.log; \
+	    test $$status -ne 0 && grep -q 'differs from what the build gives' $(ECO_DIR)/frozen_fails.log

@@ -14,6 +14,8 @@ read_db $::env(ECO_START)
 read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# Repairs keep to the cells of release 1.0's own stages
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_SL}
 
 set reports $results_dir/reports
 file mkdir $reports
@@ -22,6 +24,26 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 source $::env(ECO_PLAN)
+
+# Timing of the released flops, from release 1.0's own extraction: the
+# setup slack of the paths that each flop launches and the hold slack at
+# its data input, for the choice of clock leaves further down.
+set release_spef [file join [file dirname $::env(ECO_START)] 10_final.spef]
+foreach corner $layout_corners {
+    read_spef -corner $corner $release_spef
+}
+set launch_slack {}
+set capture_hold {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set setup [get_property [get_pins $name/QN] slack_max]
+    set hold [get_property [get_pins $name/D] slack_min]
+    dict set launch_slack $name [expr {[string is double -strict $setup] ? $setup : 1e9}]
+    dict set capture_hold $name [expr {[string is double -strict $hold] ? $hold : 1e9}]
+}
 
 # Released state, for the checks at the end
 set released {}
@@ -117,7 +139,10 @@ foreach entry [concat $eco_cells $eco_flops] {
     if {[$block findInst $name] ne "NULL"} {
         error "cell $name stands in the layout already"
     }
-    lappend new_insts [odb::dbInst_create $block $master $name]
+    # Brackets that are part of a register's name are escaped in the
+    # database, as the netlist reader does, so that the DEF and the
+    # parasitics keep them apart from bus bits.
+    lappend new_insts [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
 }
 foreach entry $eco_connections {
     lassign $entry inst_name pin net_name
@@ -327,7 +352,12 @@ puts [format "eco placement: %d new cells, largest move from the aim %.1f um" [l
 # Each new flop hangs on the nearest leaf of its own clock (a net of the
 # tree that clocks flops directly). A leaf takes at most a fifth more
 # sinks (three on a small one), so that no leaf buffer takes much more
-# load than the tree was balanced for. It joins the scan chain right
+# load than the tree was balanced for. The load delays the leaf, so its
+# flops launch later and capture later: a leaf is taken only if every
+# released flop on it launches paths with 20 ps of setup slack and
+# captures with 15 ps of hold slack. In the first ECO run, a fifth more
+# sinks delayed a ring_clk leaf by up to 10 ps at SS, and a clk leaf with
+# five more cost a path that it launched 0.5 ps. It joins the scan chain right
 # after the nearest released flop of that leaf, so the link stays within
 # one leaf and needs no hold buffer.
 proc is_scan_flop {inst} {
@@ -421,6 +451,19 @@ proc next_scan_pin {flop} {
     return [lindex $found 0]
 }
 
+proc leaf_has_slack {leaf} {
+    foreach iterm [$leaf getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![dict exists $::launch_slack $name]} {
+            continue
+        }
+        if {[dict get $::launch_slack $name] < 20.0 || [dict get $::capture_hold $name] < 15.0} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set leaves_of {}
 set added_on_leaf {}
 set leaf_room {}
@@ -452,6 +495,9 @@ foreach entry $eco_flops {
         }
         if {[dict exists $added_on_leaf $leaf_name]
                 && [dict get $added_on_leaf $leaf_name] >= [dict get $leaf_room $leaf_name]} {
+            continue
+        }
+        if {![leaf_has_slack $leaf]} {
             continue
         }
         set d [distance $here [leaf_driver_centre $leaf]]

@@ -24,4 +24,4 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
 }
 puts "eco join: no open and no violation on the whole block"
 
-save_stage 11_eco_route
+save_stage 11_eco_joined
