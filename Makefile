@@ -29,7 +29,7 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S := 3600
 
 .PHONY: all synth floorplan place equiv early FORCE
-.PHONY: lint model-test cases-check unit-test bench function ci signoff
+.PHONY: lint model-test cases-check unit-test bench function function-eco1 early-eco1 ci signoff
 .DELETE_ON_ERROR:
 
 all: synth
@@ -66,8 +66,8 @@ export LAYOUT_NETLIST := $(SYNTH_NETLIST)
 export LAYOUT_SDC := $(FUNC_SDC)
 export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/layout.mk
--include flow/handoff.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
 	@test -n "$(LAYOUT_FLOORPLAN)" || { echo "flow/layout.mk gives no floorplan stage"; exit 1; }
@@ -117,14 +117,27 @@ bench:
 	bash tb/run.sh
 
 # The goals include the die area, which the placement check measures, so
-# this partial run judges the placed DEF as well.
+# this partial run judges the placed DEF as well. Release 1.0's RTL is
+# frozen, with its coverage and mutant figures recorded at the release, so
+# the ECO's level runs them on the patched RTL instead.
 function: $(LAYOUT_PLACED_DEF)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,placement,goals \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,placement,goals \
 	    -D build=$(BUILD) -D def_file=layout/6_detail_place.def --out $(BUILD)/signoff/function
+
+function-eco1: $(ECO_DESIGN)
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	    -D build=$(BUILD) --out $(BUILD)/signoff/function_eco1
+
+# The ECO's level is not placed in CI, so its constraints are judged on
+# the synthesized netlist of the patched RTL
+early-eco1: $(ECO_SYNTH_NETLIST)
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) --early $(ECO_SYNTH_NETLIST) \
+	    --out $(BUILD)/signoff/early_eco1
 
 # The whole CI sequence, one step after the other (.ci/run calls each step
 # on its own and counts them)
-CI_STEPS := lint model-test cases-check unit-test place function floorplan-check floorplan-check-fails equiv early
+CI_STEPS := lint model-test cases-check unit-test place function floorplan-check floorplan-check-fails equiv early \
+    function-eco1 early-eco1
 
 ci:
 	@failed=0; passed=0; \
@@ -135,13 +148,15 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: the layout to GDS, the sign-off command on it, then the
-# project's own checks on the final netlist and DEF. It stops at the first
+# Sign-off: release 1.0's layout to GDS and ECO 1 on it, the sign-off
+# command on both levels, then the project's own checks on both blocks. It stops at the first
 # that fails; SIGNOFF OPEN (every failure listed in signoff/pending) goes on.
 
-signoff: final layout-reports
+signoff: final layout-reports eco-final eco-reports eco-frozen-check
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP)_eco1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-eco1
 
 FORCE:
 
