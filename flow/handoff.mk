@@ -1,15 +1,23 @@
 # Hand-off views of the routed block, included by the top Makefile
 #
-# Every view is made from the final layout that `make final` leaves under
-# $(BUILD)/final and $(BUILD)/layout. The timing views and the parasitics
-# are written one corner a session.
+# Every view of release 1.1 is made from the final layout of ECO 1, under
+# $(ECO_DIR)/final and $(ECO_DIR)/layout. The timing views and the
+# parasitics are written one corner a session. Release 1.0's abstract LEF
+# is also written, from its own final layout, so that the check can show
+# that the chip team's LEF did not change.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
-HANDOFF_FINAL_ODB := $(LAYOUT_DIR)/10_final.odb
+HANDOFF_LAYOUT_DIR := $(ECO_LAYOUT_DIR)
+HANDOFF_STAGE := 12_eco_final
+HANDOFF_FINAL_DIR := $(ECO_FINAL_DIR)
+HANDOFF_FINAL_DEF := $(ECO_FINAL_DEF)
+HANDOFF_FINAL_NETLIST := $(ECO_FINAL_NETLIST)
+HANDOFF_FINAL_ODB := $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).odb
+HANDOFF_RELEASED_LEF := $(HANDOFF_WORK)/release_1_0/$(TOP).lef
 
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v def)
 HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
@@ -20,12 +28,13 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sd
 HANDOFF_VT_MIX := $(HANDOFF_DIR)/$(TOP)_vt_mix.txt
 
 .PHONY: handoff handoff-lef-check handoff-lef-check-fails handoff-sdc-check-fails
+.PHONY: handoff-lef-same handoff-lef-same-fails
 
 # Every view is checked, and each check is also shown to fail on a bad
 # copy of its view, so that a check that has stopped looking is noticed.
 handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_VT_MIX)
 	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_LEF)
-	$(MAKE) --no-print-directory handoff-lef-check-fails handoff-sdc-check-fails
+	$(MAKE) --no-print-directory handoff-lef-same handoff-lef-check-fails handoff-sdc-check-fails handoff-lef-same-fails
 	tail -n 1 $(HANDOFF_VT_MIX)
 	@ls -l $^
 
@@ -33,7 +42,7 @@ handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HAN
 # constraint that matches nothing, as the layout stages do.
 define handoff_session
 	@mkdir -p $(HANDOFF_WORK)
-	LAYOUT_RESULTS=$(LAYOUT_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) $(3) \
+	LAYOUT_RESULTS=$(HANDOFF_LAYOUT_DIR) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_THREADS=$(HANDOFF_THREADS) $(3) \
 	    $(PNR) -exit flow/$(1).tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
 	    || { tail -n 30 $(HANDOFF_WORK)/$(2).log; exit 1; }
 	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(HANDOFF_WORK)/$(2).log; then \
@@ -41,19 +50,19 @@ define handoff_session
 endef
 
 # The final stage writes its database beside the DEF
-$(HANDOFF_FINAL_ODB): $(LAYOUT_FINAL_DEF) ;
+$(HANDOFF_FINAL_ODB): $(HANDOFF_FINAL_DEF) ;
 
 # Layout, netlist and DEF as routed
 
-$(HANDOFF_DIR)/$(TOP).%: $(LAYOUT_FINAL_DIR)/$(TOP).%
+$(HANDOFF_DIR)/$(TOP).%: $(HANDOFF_FINAL_DIR)/$(TOP).%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Vt mix and slow-corner leakage of the signed-off netlist
 
-$(HANDOFF_VT_MIX): $(LAYOUT_FINAL_NETLIST) scripts/check_vt.py
+$(HANDOFF_VT_MIX): $(HANDOFF_FINAL_NETLIST) scripts/check_vt.py
 	@mkdir -p $(@D)
-	$(VT_CHECK) $(LAYOUT_FINAL_NETLIST) > $@.new || { cat $@.new; exit 1; }
+	$(VT_CHECK) $(HANDOFF_FINAL_NETLIST) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 # Abstract LEF with the L-shaped outline and the notch left free. M9 holds
@@ -65,7 +74,29 @@ $(HANDOFF_WORK)/$(TOP).abstract.lef: $(HANDOFF_FINAL_ODB) flow/handoff_lef.tcl
 $(HANDOFF_LEF): $(HANDOFF_WORK)/$(TOP).abstract.lef flow/handoff_lef.py flow/outline.tcl
 	python3 flow/handoff_lef.py --raw $< --outline flow/outline.tcl --free-layer M9 --out $@
 
-HANDOFF_LEF_CHECK = python3 flow/handoff_check_lef.py --def $(LAYOUT_FINAL_DEF) --outline flow/outline.tcl
+HANDOFF_LEF_CHECK = python3 flow/handoff_check_lef.py --def $(HANDOFF_FINAL_DEF) --outline flow/outline.tcl
+
+# Release 1.0's LEF, from its own final database, and the comparison of
+# pins, outline and obstructions with it. The comparison must fail on a
+# copy of the new LEF with one pin moved.
+
+$(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: HANDOFF_LAYOUT_DIR := $(LAYOUT_DIR)
+$(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: HANDOFF_STAGE := 10_final
+$(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: $(LAYOUT_FINAL_DEF) flow/handoff_lef.tcl
+	@mkdir -p $(@D)
+	$(call handoff_session,handoff_lef,release_1_0_lef,HANDOFF_RAW_LEF=$@)
+
+$(HANDOFF_RELEASED_LEF): $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef flow/handoff_lef.py flow/outline.tcl
+	python3 flow/handoff_lef.py --raw $< --outline flow/outline.tcl --free-layer M9 --out $@
+
+handoff-lef-same: $(HANDOFF_LEF) $(HANDOFF_RELEASED_LEF)
+	python3 flow/handoff_lef_compare.py $(HANDOFF_RELEASED_LEF) $(HANDOFF_LEF)
+
+handoff-lef-same-fails: $(HANDOFF_LEF) $(HANDOFF_RELEASED_LEF)
+	python3 tests/cases/lef_pin_moved.py $(HANDOFF_LEF) $(HANDOFF_WORK)/pin_moved.lef
+	python3 flow/handoff_lef_compare.py $(HANDOFF_RELEASED_LEF) $(HANDOFF_WORK)/pin_moved.lef \
+	    > $(HANDOFF_WORK)/pin_moved.log; status=$$?; cat $(HANDOFF_WORK)/pin_moved.log; \
+	    test $$status -eq 1 && grep -q '^FAIL pin coef_valid' $(HANDOFF_WORK)/pin_moved.log
 
 handoff-lef-check: $(HANDOFF_LEF)
 	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_LEF)

@@ -2,5 +2,5 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $::env(HANDOFF_THREADS)
-read_db $results_dir/10_final.odb
+read_db $results_dir/$::env(HANDOFF_STAGE).odb
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_RAW_LEF)

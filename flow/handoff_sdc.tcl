@@ -9,7 +9,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $::env(HANDOFF_THREADS)
 
-read_db $results_dir/10_final.odb
+read_db $results_dir/$::env(HANDOFF_STAGE).odb
 source $platform_dir/setRC.tcl
 foreach corner $layout_corners {
     read_spef -corner $corner $::env(HANDOFF_SPEF)
