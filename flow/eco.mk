@@ -178,11 +178,13 @@ $(ECO_REPORTS)/vt_mix.txt: $(ECO_LAYOUT_DIR)/eco_final.sha256 | $(ECO_FINAL_NETL
 	$(VT_CHECK) $(ECO_FINAL_NETLIST) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
-# The project's own checks on the ECO's block
+# The project's own checks on the ECO's block. Its new flops of clk join
+# the chains of their leaves, which are chains 1 and 6 near the sequencer,
+# so the chains of clk are held to twice release 1.0's spread.
 
 own-checks-eco1: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST)
 	$(MAKE) --no-print-directory own-checks FINAL_NETLIST=$(ECO_FINAL_NETLIST) FINAL_DEF=$(ECO_FINAL_DEF) \
-	    CHECKS_DIR=$(ECO_DIR)/checks
+	    CHECKS_DIR=$(ECO_DIR)/checks LAYOUT_CHECK_ARGS='--chain-spread-pct 4'
 
 # The committed [frozen] table of the ECO's sign-off configuration against
 # the build's new flops and removed cells, and the same check on a list

@@ -350,12 +350,13 @@ puts [format "eco placement: %d new cells, largest move from the aim %.1f um" [l
 # Clock and scan of the new flops
 #
 # Each new flop hangs on the nearest leaf of its own clock (a net of the
-# tree that clocks flops directly). A leaf takes at most a fifth more
+# tree that clocks flops directly). A leaf takes at most a third more
 # sinks (three on a small one), so that no leaf buffer takes much more
-# load than the tree was balanced for. The load delays the leaf, so its
+# load than the tree was balanced for. With a fifth, the flops of the
+# sequencer ran out of near leaves and took leaves up to 100 um away. The load delays the leaf, so its
 # flops launch later and capture later: a leaf is taken only if every
 # released flop on it launches paths with 20 ps of setup slack and
-# captures with 15 ps of hold slack. In the first ECO run, a fifth more
+# captures with 15 ps of hold slack. In the first ECO runs, a fifth more
 # sinks delayed a ring_clk leaf by up to 10 ps at SS, and a clk leaf with
 # five more cost a path that it launched 0.5 ps. It joins the scan chain right
 # after the nearest released flop of that leaf, so the link stays within
@@ -451,6 +452,44 @@ proc next_scan_pin {flop} {
     return [lindex $found 0]
 }
 
+# Chains as release 1.0 stitched them: the chain of every scan flop and
+# each chain's length. A new flop joins the chain of its leaf neighbour.
+# Every ungated leaf of clk lies on chains 1, 2 and 6, and those near the
+# sequencer and the crossing on chains 1 and 6 alone, so the 66 new flops
+# of clk cannot be spread over the eight chains without clock wires of
+# 170 um to chain 2's leaves. A chain of clk may therefore grow while it
+# stays within one flop and a twenty-fifth of the shortest, twice the
+# spread that release 1.0's chains were held to; the layout check holds
+# the ECO's chains to the same bound.
+set flop_chain {}
+set chain_length {}
+set chain_clock {}
+set channel [open [file join [file dirname $::env(ECO_START)] scan_chains.txt]]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) length (\d+)} $line -> chain clock length]} {
+        dict set chain_length $chain $length
+        dict set chain_clock $chain $clock
+    } elseif {[regexp {^  (\S+) \S+$} $line -> flop]} {
+        dict set flop_chain $flop $chain
+    }
+}
+close $channel
+if {![dict size $flop_chain]} {
+    error "no chains read from release 1.0's chain report"
+}
+
+proc chain_has_room {chain} {
+    set clock [dict get $::chain_clock $chain]
+    set shortest ""
+    dict for {other length} $::chain_length {
+        if {[dict get $::chain_clock $other] eq $clock && ($shortest eq "" || $length < $shortest)} {
+            set shortest $length
+        }
+    }
+    set grown [expr {[dict get $::chain_length $chain] + 1}]
+    return [expr {$grown - $shortest <= 1 + $grown / 25}]
+}
+
 proc leaf_has_slack {leaf} {
     foreach iterm [$leaf getITerms] {
         set name [[$iterm getInst] getName]
@@ -462,6 +501,24 @@ proc leaf_has_slack {leaf} {
         }
     }
     return 1
+}
+
+# Nearest released scan flop of a leaf, the new flop's chain neighbour
+proc leaf_neighbour {leaf here} {
+    set neighbour ""
+    set neighbour_distance ""
+    foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![is_scan_flop $inst] || ![dict exists $::flop_chain [$inst getName]]} {
+            continue
+        }
+        set d [distance $here [centre $inst]]
+        if {$neighbour eq "" || $d < $neighbour_distance} {
+            set neighbour $inst
+            set neighbour_distance $d
+        }
+    }
+    return $neighbour
 }
 
 set leaves_of {}
@@ -491,13 +548,17 @@ foreach entry $eco_flops {
                     incr sinks
                 }
             }
-            dict set leaf_room $leaf_name [expr {max(3, $sinks / 5)}]
+            dict set leaf_room $leaf_name [expr {max(3, $sinks / 3)}]
         }
         if {[dict exists $added_on_leaf $leaf_name]
                 && [dict get $added_on_leaf $leaf_name] >= [dict get $leaf_room $leaf_name]} {
             continue
         }
         if {![leaf_has_slack $leaf]} {
+            continue
+        }
+        set candidate [leaf_neighbour $leaf $here]
+        if {$candidate eq "" || ![chain_has_room [dict get $flop_chain [$candidate getName]]]} {
             continue
         }
         set d [distance $here [leaf_driver_centre $leaf]]
@@ -507,27 +568,18 @@ foreach entry $eco_flops {
         }
     }
     if {$best eq ""} {
-        error "no clock leaf of $source left for $name"
+        set open_leaves 0
+        set slack_leaves 0
+        foreach leaf [dict get $leaves_of $source] {
+            if {[leaf_has_slack $leaf]} { incr slack_leaves }
+        }
+        error "no clock leaf of $source left for $name ([llength [dict get $leaves_of $source]] leaves, $slack_leaves with slack, chain lengths [dict values $chain_length])"
     }
     dict incr added_on_leaf [$best getName]
 
-    # Chain neighbour on the same leaf
-    set neighbour ""
-    set neighbour_distance ""
-    foreach iterm [$best getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![is_scan_flop $inst] || [dict exists $position [$inst getName]]} {
-            continue
-        }
-        set d [distance $here [centre $inst]]
-        if {$neighbour eq "" || $d < $neighbour_distance} {
-            set neighbour $inst
-            set neighbour_distance $d
-        }
-    }
-    if {$neighbour eq ""} {
-        error "leaf [$best getName] clocks no released scan flop"
-    }
+    set neighbour [leaf_neighbour $best $here]
+    set chain [dict get $flop_chain [$neighbour getName]]
+    dict incr chain_length $chain
 
     [$flop findITerm CLK] connect $best
     set enable [[$neighbour findITerm SE] getNet]
@@ -537,10 +589,11 @@ foreach entry $eco_flops {
     $next disconnect
     [$flop findITerm SI] connect $link
     $next connect [[$flop findITerm QN] getNet]
-    puts $channel "$name [$best getName] after [$neighbour getName] before [[$next getInst] getName]"
+    puts $channel [format "%s %s chain %d after %s before %s, %.1f um from the leaf buffer" $name [$best getName] \
+        $chain [$neighbour getName] [[$next getInst] getName] [expr {$best_distance / $dbu}]]
 }
 close $channel
-puts "eco clock and scan: [llength $eco_flops] flops on [dict size $added_on_leaf] leaves"
+puts "eco clock and scan: [llength $eco_flops] flops on [dict size $added_on_leaf] leaves, chain lengths [dict values $chain_length]"
 
 # Electrical repair of the new nets
 #

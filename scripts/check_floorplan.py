@@ -462,7 +462,7 @@ def synchronizer_group(name):
     return name[:match.end()] if match else None
 
 
-def check_scan(check, layout, directions):
+def check_scan(check, layout, directions, spread_pct):
     netlist = Netlist(layout, directions)
 
     scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDFH")}
@@ -513,7 +513,7 @@ def check_scan(check, layout, directions):
     missing = scan_flops - chained
     check.expect(not missing, "%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[:3]))
     core_lengths = [lengths[chain] for chain, clock in SCAN_CHAINS.items() if clock == "clk"]
-    check.expect(max(core_lengths) - min(core_lengths) <= 1 + max(core_lengths) // 50,
+    check.expect(max(core_lengths) - min(core_lengths) <= 1 + max(core_lengths) * spread_pct // 100,
                  "clk chains are unbalanced: %s" % core_lengths)
 
 
@@ -557,6 +557,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--routed", action="store_true", help="every net of two pins or more must carry wires")
     parser.add_argument("--verdict", default="floorplan check", help="name on the last line")
+    parser.add_argument("--chain-spread-pct", type=int, default=2,
+                        help="longest clk chain less the shortest, at most one flop and this share of the longest")
     arguments = parser.parse_args()
 
     check = Checker()
@@ -573,7 +575,7 @@ def main():
         print("macros")
         check_macros(check, layout, outline, sizes)
         print("scan chains")
-        check_scan(check, layout, directions)
+        check_scan(check, layout, directions, arguments.chain_spread_pct)
         print("routing layers")
         check_layers(check, layout, outline, lef_vias, arguments.routed)
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:

@@ -14,6 +14,7 @@ FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_START_DEF ?= $(LAYOUT_DIR)/3_scan_swap.def
 # The placed DEF carries no wires: give FINAL_ROUTED= for it
 FINAL_ROUTED ?= --routed
+LAYOUT_CHECK_ARGS ?=
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -125,7 +126,7 @@ check-vt-fails:
 # Floorplan targets on the final layout
 
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --outline flow/outline.tcl --start-def $(FINAL_START_DEF) \
-    $(addprefix --lef ,$(CHECK_LEFS)) --verdict check-layout
+    $(addprefix --lef ,$(CHECK_LEFS)) --verdict check-layout $(LAYOUT_CHECK_ARGS)
 
 check-layout:
 	$(call need_file,$(FINAL_DEF),check-layout)
