@@ -183,3 +183,89 @@ or the reason for none, and the test or run that covers it.
      - The rounded error saturates to 32767.
      - Model test test_error_format. Bench runs pass0 and workload (the
        pair on I and on Q).
+
+ECO 1 and interface version 2
+=============================
+
+The plan of the first functional ECO on release 1.0 (the specification's
+section Status, and the interface description's sections Registers and
+Interface versions) was reviewed against the statement of work and the
+released design before the patch was written. Rows E1 to E6 are the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The incremental route also moves neighbouring wires and clock
+       trunks. Release 1.0 keeps +8.4 ps of setup at SS and +8.4 ps of
+       hold at FF at sign-off, and recovery left 1,209 setup endpoints
+       within 80 ps, so a trunk that moves by a few ps fails an endpoint
+       that a repair of the touched paths alone never looks at.
+     - serious
+     - The ECO times the whole block in both modes at both corners after
+       the route and compares the clock trees with release 1.0's. Every
+       net that keeps its released wires is held as a special net while
+       the changed nets are routed, except signal nets with M1 or M2
+       metal over a new cell. Released paths that the new wires slow are
+       repaired by Vt swaps that move nothing.
+     - The ECO stage's checks of both modes, its clock tree comparison and
+       its list of rerouted nets (run record eco1). Sign-off slack and
+       frozen on ``babbitt_dpd_eco1``.
+   * - E2
+     - Clearing ENERGY_FIRST at a run's start gives software a mixed pair:
+       run A ends with ENERGY_FIRST 2.0 and ENERGY 0.5, run B is aborted
+       before its first pass 0, and the reads give 0 and 0.5. E = 0 is a
+       legal value, so software cannot tell.
+     - moderate
+     - ENERGY_FIRST is not cleared at a start. STATUS bit 5 (MEASURED) is
+       cleared when a start is accepted and set by the run's first pass 0.
+     - Bench run workload (TIMEOUT, ABORT in the settle count and ABORT
+       during pass 0 after a run that ended in LIMIT), runs abort and
+       params (ABORT and TIMEOUT after a converged run).
+   * - E3
+     - The plan counted 64 to 100 new flops, but the status crosses as a
+       held word on ``clk`` and a word on ``ring_clk`` and the ring keeps
+       its own copy, so the change is about 130 flops. After a ring reset
+       alone ENERGY_FIRST reads 0 until the next status update arrives.
+     - moderate
+     - 132 new flops, 66 on each clock. The specification states the
+       refill window, at most 12 ring_clk cycles, for ENERGY_FIRST as for
+       STATUS.
+     - Bench run reset_ring (reads in the first cycle after the ring's
+       reset ends and after the window, over 56 reset offsets). The plan's
+       report of new registers (run record eco1).
+   * - E4
+     - The rebuilt start was to be compared with digests from release
+       1.0's record, which gives file sizes only. The frozen-design except
+       list names removed gates by generated names, so it too rests on a
+       byte-identical rebuild.
+     - moderate
+     - The digests of release 1.0's final DEF and GDS are recorded from a
+       clean rebuild of 6fd0c6d with the tools' versions, and the ECO stops
+       before it reads the database when the rebuilt files differ.
+     - Run record release_1_0_digests. ``make eco-start-check-fails`` (a
+       start with one cell moved by one unit stops the ECO).
+   * - E5
+     - A second level in CI (patch, lock, design, bench, mutants,
+       coverage, early sign-off) takes CI from about 11 minutes to 21 to
+       28.
+     - moderate
+     - Release 1.0's RTL is frozen with its mutant and coverage figures
+       recorded at the release, so the ECO level takes over the mutant and
+       coverage runs, and its early check runs on its synthesized
+       netlist.
+     - CI record ci_eco1, with its wall time.
+   * - E6
+     - The bench holds at most twelve runs and has eleven, so six new
+       ENERGY_FIRST cases as new runs would fail the design check.
+     - moderate
+     - Every new case goes into an existing run, and no run is added.
+     - Design check on ``babbitt_dpd_eco1`` (eleven runs). The case-to-run
+       table of run record eco1.
