@@ -137,7 +137,7 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 # The whole CI sequence, one step after the other (.ci/run calls each step
 # on its own and counts them)
 CI_STEPS := lint model-test cases-check unit-test place function floorplan-check floorplan-check-fails equiv early \
-    function-eco1 early-eco1
+    eco-unit-test function-eco1 early-eco1
 
 ci:
 	@failed=0; passed=0; \

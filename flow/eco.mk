@@ -42,6 +42,13 @@ $(ECO_DESIGN): $(ECO_DIR)/sources.sha256
 
 eco-sources: $(ECO_DESIGN)
 
+# Unit benches of the patched ring node, crossing and sequencer, run in
+# the patched copy with the project's own simulator scripts
+.PHONY: eco-unit-test
+eco-unit-test: $(ECO_DESIGN)
+	ln -sfn $(CURDIR)/tools $(ECO_SOURCE_DIR)/tools
+	bash $(ECO_SOURCE_DIR)/tb/unit/run_control.sh
+
 # Synthesis of the patched RTL, with release 1.0's script and settings
 
 eco-synth: $(ECO_SYNTH_NETLIST)
