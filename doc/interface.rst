@@ -41,8 +41,10 @@ Port                         Dir   Width Clock      Function
 
 Every input is sampled and every output driven at the rising edge of its
 clock. All functional outputs come straight from flops. ``scan_out`` is
-tied low in the RTL and joined to the chains in the layout, where chains 0
-to 7 hold 1,052 flops each and chain 8 holds 486.
+tied low in the RTL and joined to the chains in the layout. In release 1.1
+chains 0, 2, 3, 4, 5 and 7 hold 1,052 flops each, chain 1 holds 1,096,
+chain 6 holds 1,074 and chain 8 holds 552 (release 1.0: 1,052 on every
+chain of clk and 486 on chain 8).
 
 Capture input
 -------------

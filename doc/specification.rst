@@ -643,11 +643,16 @@ Scan
 ----
 
 Every flop except those of ``sync_2ff`` and ``reset_sync`` becomes a scan
-flop after the floorplan. Eight chains of 1,052 flops run on ``clk`` and
-one of 486 on ``ring_clk``. They are stitched by location after the first
-global placement and again along the clock trees once these are built,
-so that consecutive flops of a chain share a leaf buffer wherever they
-can and the short links need no hold buffers. In
+flop after the floorplan. Eight chains run on ``clk`` and one on
+``ring_clk``. They are stitched by location after the first global
+placement and again along the clock trees once these are built, so that
+consecutive flops of a chain share a leaf buffer wherever they can and
+the short links need no hold buffers. Release 1.0 has 1,052 flops on
+every chain of ``clk`` and 486 on ``ring_clk``. ECO 1 puts each of its
+flops into the chain of a flop on the same clock leaf, and every ungated
+leaf near the sequencer and the crossing lies on chains 1 and 6, so
+release 1.1 has 1,096 flops on chain 1, 1,074 on chain 6, 1,052 on the
+other chains of ``clk`` and 552 on ``ring_clk``. In
 the RTL ``scan_out`` is tied low. ``test_mode`` makes both resets come
 straight from their ports.
 
