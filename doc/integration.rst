@@ -8,9 +8,23 @@ beside it. It is a flat hard block with an L-shaped outline, and the
 actuator sits in the notch. The SoC carries 16 instances, joined with their
 controller in a loop by an 8-bit register ring. The ports and registers are
 given in the Babbitt-DPD interface description and the arithmetic in the
-Babbitt-DPD specification. Figures called the plan's below come from the
-specification and are replaced by measured ones, kept with the run records
-in runs/, as the layout closes.
+Babbitt-DPD specification. Every figure below is measured on the
+signed-off block of release 1.1 and names its run record in runs/, unless
+it names release 1.0.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, which adds interface version 2.
+For the chip team only the register map changes: ID reads version 2, the
+new register ENERGY_FIRST sits at 0x0C and STATUS bit 5 is MEASURED
+(interface description, section Interface versions). The ports, pins,
+outline, obstructions and supply pins are those of release 1.0, and the
+hand-off LEF equals release 1.0's in all of them. The timing views,
+netlist, SPEF and SDC are new, from the ECO's database, and the scan
+chains are longer (section Clocks). A chip integrated with release 1.0's
+views swaps in release 1.1's files and needs no other change. Software
+tells the versions apart by the version field of ID.
 
 
 Clocks
@@ -32,10 +46,12 @@ handshake between the domains must be able to return to idle during a
 reset.
 
 In functional use ``scan_en`` and ``test_mode`` are tied low. In scan
-shift both are high and both clocks run at 100 MHz. Chains 0 to 7 hold
-1,052 flops each and shift on clk, and chain 8 holds 486 flops and shifts
-on ring_clk. Each ``scan_out`` repeats its ``scan_in`` uninverted after
-exactly that many shifts. The chains follow the clock tree, so that
+shift both are high and both clocks run at 100 MHz. Chains 0 to 7 shift
+on clk and hold 1,052 flops each, except chain 1 with 1,096 and chain 6
+with 1,074, and chain 8 holds 552 flops and shifts on ring_clk (release
+1.0: 1,052 on every chain of clk and 486 on chain 8). Each ``scan_out``
+repeats its ``scan_in`` uninverted after exactly that many shifts (run
+record eco1). The chains follow the clock tree, so that
 neighbouring flops of a chain hang on the same leaf buffer, and none of
 them ends on a synchronizer.
 
@@ -237,9 +253,12 @@ Each budget below is the part of the clock period left outside the block,
 counted from the mean clock arrival at the block's port registers. The clock
 insertion delay from the ``clk`` or ``ring_clk`` pin to those registers is
 inside the block and is given by the Liberty views, so the chip's tree is
-balanced against it. At sign-off that mean arrival is 259 ps at SS and
-139 ps at FF for ``clk``, and 129 ps and 70 ps for ``ring_clk``, and no
-port register lies more than 7.5 ps from it (run record release_1_0). The minimum outside delay is 0 for all ports, so a
+balanced against it. At sign-off of release 1.0 that mean arrival is
+259 ps at SS and 139 ps at FF for ``clk``, and 129 ps and 70 ps for
+``ring_clk``, and no port register lies more than 7.5 ps from it (run
+record release_1_0). Release 1.1 keeps the mean arrival of ``clk`` at
+259 ps at SS, with no port register more than 7.6 ps from it (run record
+release_1_1). The minimum outside delay is 0 for all ports, so a
 neighbour may change an input right at the clock edge.
 
 =============================================== ============= =========== =============
@@ -302,23 +321,26 @@ the chip grid joins them there.
 The specification allows 3% of the supply as static drop on each rail
 (21 mV at 0.7 V), from the chip's bumps to the cells. Sign-off measures
 the block's part of it from its M9 pins at the power of the sustained
-workload, 58.8 mW at TT, and finds 1.25% (8.8 mV) on VDD (run record
-release_1_0). The chip grid must therefore keep its own drop from the
-bumps to the block's M9 straps under 1.75% (12.2 mV) for each instance,
+workload, 58.1 mW at TT, and finds 1.25% (8.8 mV) on VDD (run record
+release_1_1; 58.8 mW and 1.25% for release 1.0). The chip grid must
+therefore keep its own drop from the bumps to the block's M9 straps under
+1.75% (12.2 mV) for each instance,
 with all 16 instances drawing their workload power at once. The figures
 rest on the RAMs' power, which their typical-only views do not give: the
 analysis takes 4 mW for each capture RAM, 5 mW for the workspace RAM and
 3 mW for the coefficient RAM, 24 mW in all, and the Liberty's own figures
-bring the RAMs to 41.0 mW of the 58.8 mW. Both the power and the drop are
+bring the RAMs to 41.0 mW of the 58.1 mW. Both the power and the drop are
 estimates until the RAMs have real views.
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views to ``build/handoff/``, all from the one
-routed database that ``make final`` leaves after leakage recovery and
-fill. That is the database that ``make signoff`` signs off.
+``make handoff`` writes the views of release 1.1 to ``build/handoff/``,
+all from the one routed database that the ECO leaves after its route,
+repair and fill (``make eco-final``). That is the database that ``make
+signoff`` signs off as ``babbitt_dpd_eco1``. Release 1.0's views are built
+by ``make handoff`` at its own commit, 6fd0c6d.
 
 ============================== ==================================================== ==========================================
 File                           Contents                                             Made by
@@ -388,19 +410,24 @@ and the chip grid's M9 lands on them directly.
 
 The mode files find the reference pin of their port delays, the register
 nearest the mean clock arrival, through ``at_mean_arrival``, a procedure of the
-sign-off installation (``/opt/signoff/sdc.tcl``). The stand-alone files name those
-registers instead (``u_basis.t15_6[14]$_DFF_P_/CLK`` for clk and
-``u_ring.read_word[9]$_DFFE_PP_/CLK`` for ring_clk), so they need no such file
-but hold only for this netlist. Read back, they give the same slack as the
+sign-off installation (``/opt/signoff/sdc.tcl``). The stand-alone files
+name those registers instead, in release 1.1
+``u_solve.u_fma.s1_exp_base[2]$_DFF_P_/CLK`` for clk and
+``u_ring.write_word[20]$_DFFE_PP_/CLK`` for ring_clk, so they need no such
+file but hold only for this netlist. Read back, they give the same slack as the
 mode files at both corners. A timer that takes brackets in ``get_pins`` as
 a pattern needs them escaped.
 
 ``make handoff`` also checks the LEF against the outline and the final
 DEF: the size, the OVERLAP polygon, no obstruction or pin shape in the
 notch, the supply pins on M9 only and every signal pin on the layer that
-the DEF gives it. It then feeds the LEF check a copy without the outline
-and with an obstruction in the notch, and the read-back comparison an SDC
-whose core clock is 10% faster, and fails unless both checks fail on
+the DEF gives it. It writes release 1.0's LEF from release 1.0's own
+final database with the same scripts, and holds the new LEF to it: the
+same size and class, the same 218 pins with the same shapes, and the same
+obstructions. It then feeds the LEF check a copy without the outline and
+with an obstruction in the notch, the comparison with release 1.0 a copy
+with ``coef_valid`` moved one track, and the read-back comparison an SDC
+whose core clock is 10% faster, and fails unless all three checks fail on
 them.
 
 The RAMs' Liberty is typical only and carries a 10% derate. Timing figures
