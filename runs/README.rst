@@ -202,6 +202,28 @@ stage gives no such figure.
      - 12,077
      - release: SIGNOFF PASS with the release bars, 29 checks, nothing
        open; own checks pass; every hand-off view built and checked
+   * - release_1_0_digests
+     - c61fecd
+     - recovered, final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean rebuild of 6fd0c6d: final DEF and GDS digests equal those of
+       the rebuild of cd3d2db
+   * - eco1
+     - 6b58c0c
+     - ECO, sign-off
+     - +8.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,246
+     - 583 cells added, 129 removed, none moved, 1,233 nets rerouted, the
+       rest held; 29 checks pass, record not yet written
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the

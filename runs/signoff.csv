@@ -13,3 +13,17 @@ babbitt_dpd,setup_slack_ns,0.008448
 babbitt_dpd,synth_cells,43660
 babbitt_dpd,timed_endpoints,36611
 babbitt_dpd,wire_length_um,245723
+babbitt_dpd_eco1,bench_update_cycles,32587
+babbitt_dpd_eco1,cell_area_um2,7578.2
+babbitt_dpd_eco1,core_area_um2,30350
+babbitt_dpd_eco1,die_area_um2,31164
+babbitt_dpd_eco1,excepted_endpoints,2452
+babbitt_dpd_eco1,exceptions,16
+babbitt_dpd_eco1,hold_slack_ns,0.008585
+babbitt_dpd_eco1,max_delays_ns,1
+babbitt_dpd_eco1,period_ns,1
+babbitt_dpd_eco1,power_mw,58.0798
+babbitt_dpd_eco1,setup_slack_ns,0.008448
+babbitt_dpd_eco1,synth_cells,44028
+babbitt_dpd_eco1,timed_endpoints,37139
+babbitt_dpd_eco1,wire_length_um,251210
