@@ -184,6 +184,10 @@ estimates. The own checks on the ECO's block::
     check-vt: pass, RVT 93.9%, LVT 6.1%, SLVT 0.0% of 47772 cells, SS leakage 147.8 uW
     check-layout: pass, utilization 54.2% over the L
 
+The routed picture of the ECO's block, drawn as ``doc/layout_routed.png``
+is, shows no difference from release 1.0's at 800 pixels across, so the
+committed picture stays.
+
 Bench
 -----
 

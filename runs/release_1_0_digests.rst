@@ -30,3 +30,19 @@ GDS merge       KLayout 0.30.8
 ``eco/release_1_0.sha256`` holds the two digests, and the ECO stage stops
 before it reads the database when the rebuilt files differ from them.
 The tools' names stand in the tools notes.
+
+The check is seen to stop on a changed start. ``make
+eco-start-check-fails`` copies the final GDS and a copy of the final DEF
+with its first placed component moved one database unit east, and passes
+only if the check fails on them::
+
+    moved FILLER_0_10 one unit east
+    final/babbitt_dpd.def: FAILED
+    sha256sum: WARNING: 1 computed checksum did NOT match
+    eco: the start in build/eco1/start_fails is not release 1.0's final DEF and GDS
+
+The same command heads the plan and the edit stage, so neither runs on
+such a start. ``make final`` in a second build folder at 24ce470, whose
+stage digests all differed from the first folder's because they name
+their paths, rebuilt every stage and again gave both digests, and the ECO
+went on from it.
