@@ -42,7 +42,7 @@ only if the check fails on them::
     eco: the start in build/eco1/start_fails is not release 1.0's final DEF and GDS
 
 The same command heads the plan and the edit stage, so neither runs on
-such a start. ``make final`` in a second build folder at 24ce470, whose
-stage digests all differed from the first folder's because they name
-their paths, rebuilt every stage and again gave both digests, and the ECO
-went on from it.
+such a start. ``make final`` in a second build folder, during the ECO's
+work and with release 1.0's sources and scripts unchanged, rebuilt every
+stage (the stage digests name their paths, so none carried over) and again
+gave both digests.
