@@ -228,8 +228,14 @@ Mutants on the ECO level caught 27 of 30 and 19 of 20. The survivors are
 in release 1.0's logic: a constant bit in the output conversion's
 exponent compare, a constant bit of the converter's leading-zero count,
 the FMA's zero-sign flag stuck at 1, and the command crossing's load
-condition inverted. None lies in the new logic. Coverage is 98.9% of lines
-and 97.5% of branches.
+condition inverted. None lies in the new logic; of it, the draw held the
+ring's MEASURED register stuck at 1, which reset_both caught. A second
+draw (``--seed 2``) caught 27 of 30 and 20 of 20, among them a bit of the
+ring's status word stuck at 0 and the ring's read-only decode of ENERGY
+stuck at 1. Its three survivors again lie in release 1.0's logic: the
+solve unit's identity write enable, a bit of the FMA's leading-zero
+count, and the sequencer's end of a deferred abort with the sent flag
+stuck at 0. Coverage is 98.9% of lines and 97.5% of branches.
 
 Not checked
 -----------
