@@ -224,6 +224,29 @@ stage gives no such figure.
      - 12,246
      - 583 cells added, 129 removed, none moved, 1,233 nets rerouted, the
        rest held; 29 checks pass, record not yet written
+   * - ci_eco1
+     - 1feb278
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13 of 13 steps on a clean clone in 21 minutes; the ECO level runs
+       coverage and mutants
+   * - release_1_1
+     - 1feb278
+     - ECO, sign-off
+     - +8.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,246
+     - release: SIGNOFF PASS on babbitt_dpd (28) and babbitt_dpd_eco1
+       (29), nothing open; own checks pass on both blocks; hand-off views
+       of 1.1 built and checked
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
