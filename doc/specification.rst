@@ -1028,3 +1028,37 @@ after recovery      93.8%        6.2%         0%          146.9 uW
 The leakage is that of the 47,318 standard cells in the slow-corner
 Liberty, from our own check (run record leakage_recovery). The six RAMs
 add 773 uW from their typical-only views.
+
+ECO 1
+-----
+
+Interface version 2 enters release 1.0's routed block as a functional
+ECO, so that the pins, the outline, the macros and every released cell
+stay in place. The patch under ``eco/`` is applied to a copy of the
+sources and synthesized with release 1.0's settings. Every endpoint
+whose function differs between the two synthesized netlists is rebuilt
+in the routed database: its new logic is copied from the new netlist
+down to the nets that the released layout already carries, found by
+their values in a simulation of both, and the gates that drive nothing
+afterwards are removed. The new cells are RVT and go to free sites
+beside their loads with every released cell locked.
+
+Each new flop is an RVT scan flop on an existing leaf of its own clock,
+next to a released flop of that leaf, and joins the chain right after
+it. A leaf takes at most a third more sinks, and only if its released
+flops keep 20 ps of setup and 15 ps of hold. The changed nets are routed
+while every other net is held with its released wires, apart from signal
+nets with M1 or M2 metal over a new cell. The whole block is then timed
+in both modes at both corners against the recovery's margins, and a path
+that the new wires slowed gets the LVT twins of its RVT cells back.
+
+========================== ============== ==============
+Figure                     Release 1.0    Release 1.1
+========================== ============== ==============
+synthesized flops          8,916          9,048
+placed standard cells      47,318         47,772
+RVT, LVT share             93.8%, 6.2%    93.9%, 6.1%
+SS leakage                 146.9 uW       147.8 uW
+========================== ============== ==============
+
+The figures of 1.1 are from run record eco1.
