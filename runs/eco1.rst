@@ -65,8 +65,8 @@ cells that then drive nothing (42 OA332, 25 OAI21, 16 OA222 and others of
 the old read multiplexer and status path). The new cells start at the
 mean of the cells they share nets with and are legalized with every
 released cell locked; the largest move from the aim was 11.9 um. No
-released cell moved. The electrical repair added 3 buffers on new nets,
-with release 1.0's cells kept as they are.
+released cell moved. The electrical repair added 3 buffers on new nets
+and resized 3 new cells, with release 1.0's cells kept as they are.
 
 Each new flop hangs on the nearest leaf of its clock with room (a third
 more sinks at most) whose released flops keep 20 ps of setup slack on
