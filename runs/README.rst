@@ -233,8 +233,8 @@ stage gives no such figure.
      - -
      - -
      - -
-     - 13 of 13 steps on a clean clone in 21 minutes; the ECO level runs
-       coverage and mutants
+     - 13 of 13 steps on a clean clone, 21 minutes beside the release run
+       and 19 alone (0227f05); the ECO level runs coverage and mutants
    * - release_1_1
      - 1feb278
      - ECO, sign-off

@@ -8,9 +8,11 @@ All thirteen steps passed in 21 minutes 11 seconds::
     ci: 13 passed, 0 failed
 
 The machine ran the release run of 1.1 on eight cores and a DRC window
-draw on two at the same time, so the wall time is longer than CI alone
-would take; release 1.0's CI took 11 minutes 23 seconds on the same
-machine with the release run beside it (record ci_release).
+draw on two at the same time. A second run, on commit 0227f05, which adds
+only records and documents to 1feb278, had the machine to itself and
+passed all thirteen steps in 19 minutes 1 second. Release 1.0's CI took 11
+minutes 23 seconds with its release run beside it (record ci_release), so
+the ECO's level adds about eight minutes, inside the aim of 20.
 
 Release 1.0's level now runs lock, design, bench, placement and goals;
 its coverage and mutant figures stand at the release (record
