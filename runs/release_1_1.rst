@@ -42,7 +42,15 @@ The own checks::
 
 The first four are release 1.0's block and the last four release 1.1's;
 the layout check holds 1.1's chains to a spread of 4% (record eco1). The
-console summary of both levels is in ``release_1_1_summary.txt``.
+console summary of both levels is in ``release_1_1_summary.txt``. The
+clock tree comparison, the hold-buffer census and the list of rerouted
+nets that ``make signoff`` wrote on the way (``make eco-reports``) equal
+those of record eco1, line for line for the clock trees::
+
+    SS     func  clk       all       8429 ->  8495  266.7 ->  266.7  282.3 ->  282.5  287.2 ->  289.5   20.5 ->   22.8
+    SS     func  ring_clk  all        493 ->   559  139.9 ->  142.0  141.8 ->  148.3  143.2 ->  157.3    3.3 ->   15.3
+    FF     func  clk       all       8429 ->  8495  141.5 ->  142.4  150.6 ->  150.7  156.4 ->  156.4   14.9 ->   14.0
+    FF     func  ring_clk  all        493 ->   559   72.7 ->   74.2   75.7 ->   79.1   77.7 ->   87.2    5.1 ->   13.1
 
 Figures
 -------
