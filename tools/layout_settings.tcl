@@ -11,9 +11,3 @@ set clock_tree_options {-max_slew 50 -max_skew 25 -no_inverters}
 proc check_routed_block {report_file} {
     drt::check_drc -output_file $report_file
 }
-
-# laypnr's own trace of the wiring for opens and dead ends by metal
-# alone, for the ECO's spliced layout; gives the fault count
-proc count_wiring_faults {} {
-    return [check_wiring]
-}

@@ -9,6 +9,7 @@ POPPY ?= poppy
 # for the layout stages
 PNR = $(LAYPNR)
 export LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
+export ECO_TOOL_SETTINGS := tools/eco_settings.tcl
 
 SYNTH_TOOL = $(shell $(GATESYN) --version)
 EQUIV_TOOL = $(shell $(EQCHECK) --version)
