@@ -111,7 +111,7 @@ endef
 
 $(ECO_LAYOUT_DIR)/eco_edit.sha256: $(ECO_DIR)/plan.sha256 $(LAYOUT_DIR)/final.sha256 FORCE
 	$(call layout_digest,$(ECO_DIR)/plan.sha256 $(LAYOUT_DIR)/final.sha256 $(ECO_START_DIGESTS) flow/eco_edit.tcl \
-	    flow/eco_route.tcl flow/eco_join.tcl flow/eco_repair.tcl scripts/def_splice.py flow/eco_check.tcl \
+	    flow/eco_route.tcl flow/eco_join.tcl flow/eco_repair.tcl scripts/def_splice.py flow/eco_check.tcl $(ECO_TOOL_SETTINGS) \
 	    flow/recover_margins.tcl \
 	    $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
 

@@ -4,6 +4,9 @@
 set layout_corners {SS FF}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+if {[info exists ::env(ECO_TOOL_SETTINGS)]} {
+    source $::env(ECO_TOOL_SETTINGS)
+}
 read_def $::env(ECO_SPLICED_DEF)
 read_constraints
 source $platform_dir/setRC.tcl
@@ -12,8 +15,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $results_dir/reports
 file mkdir $reports
 
-# Opens and the rules over the whole block, held nets included
-set faults [check_wiring]
+# Opens and the rules over the whole block, held nets included. Both
+# checks come with the router's settings.
+foreach command {count_wiring_faults check_routed_block} {
+    if {[info commands $command] eq ""} {
+        error "no $command: the tools' settings give it"
+    }
+}
+set faults [count_wiring_faults]
 if {$faults} {
     error "the spliced wiring has $faults opens or dead ends"
 }
