@@ -124,3 +124,19 @@ black boxes; the windows that no draw reached; 1,141 of 27,709 compare
 points of ``rtl`` on 20,000 random cycles, all in the basis generator;
 the four surviving mutants in release 1.0's logic; and the single
 placement draw.
+
+After the release
+-----------------
+
+At 6121bc1 the ECO's join stage reaches the router's wiring trace through
+``tools/eco_settings.tcl`` rather than calling it in ``flow/``, and
+release 1.0's settings file is as released. ``make eco-final`` in the
+working build at that commit rebuilt every stage of both releases, since
+the stage digests cover the settings, and gave the same four digests::
+
+    23ab7370280d96e1434895fc83e2f112abba77ba1af5871b108a2f7c08b7cbe0  build/final/babbitt_dpd.def
+    79e344481778bc21c20520a46fc1fd60c315e69984dbbdca043da1314ae55617  build/final/babbitt_dpd.gds
+    a8b553691842766d559ddd08318d84dea44a8d1c70adcf5006918087fdbf4fd3  build/eco1/final/babbitt_dpd.def
+    f6b84e43488a1f3909a53aa5e1337a10a87bec3af46a9152ab42e9b83120ff89  build/eco1/final/babbitt_dpd.gds
+
+The sign-off command was not run again on them.
