@@ -12,7 +12,9 @@ draw on two at the same time. A second run, on commit 0227f05, which adds
 only records and documents to 1feb278, had the machine to itself and
 passed all thirteen steps in 19 minutes 1 second. Release 1.0's CI took 11
 minutes 23 seconds with its release run beside it (record ci_release), so
-the ECO's level adds about eight minutes, inside the aim of 20.
+the ECO's level adds about eight minutes, inside the aim of 20. A third
+run, on a358972 after the wiring trace of the ECO moved into ``tools/``,
+passed all thirteen steps in 17 minutes 1 second.
 
 Release 1.0's level now runs lock, design, bench, placement and goals;
 its coverage and mutant figures stand at the release (record
