@@ -247,6 +247,17 @@ stage gives no such figure.
      - release: SIGNOFF PASS on babbitt_dpd (28) and babbitt_dpd_eco1
        (29), nothing open; own checks pass on both blocks; hand-off views
        of 1.1 built and checked
+   * - release_1_1
+     - 5db62f2
+     - ECO, sign-off
+     - +8.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,246
+     - release bars again after the wiring trace moved: SIGNOFF PASS on
+       both levels (29 and 30, lock included), same final digests
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the

@@ -139,4 +139,18 @@ the stage digests cover the settings, and gave the same four digests::
     a8b553691842766d559ddd08318d84dea44a8d1c70adcf5006918087fdbf4fd3  build/eco1/final/babbitt_dpd.def
     f6b84e43488a1f3909a53aa5e1337a10a87bec3af46a9152ab42e9b83120ff89  build/eco1/final/babbitt_dpd.gds
 
-The sign-off command was not run again on them.
+A second release run, ``make signoff SIGNOFF_CORES=8
+SIGNOFF_ARGS=--release`` in a clean clone of 5db62f2 placed beside the
+lock folder, with an empty HOME and its build folder linked to an empty
+folder under /var/cache, took 59 minutes and gave the same four digests
+and::
+
+    SIGNOFF PASS babbitt_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS babbitt_dpd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    own-checks: 0 of 4 failed
+    own-checks: 0 of 4 failed
+
+Beside the lock folder, ``lock`` ran on both levels (2 of 2 and 1 of 1
+items), which is the one check more than in the first release run.
+``record`` passed 16 of 16 on each level, and the own checks printed the
+same eight lines as above. ``make handoff`` was not run again.
