@@ -1,7 +1,15 @@
 # Babbitt-DPD functional mode (times in ps, capacitance in fF)
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+#
+# The 1228.8 MHz grade gives its core period through the environment.
+# Without it the period is release 1.0's 1000 ps.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 1000
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -78,14 +86,14 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # clk and ring_clk are asynchronous. Every path between them ends on a
 # sync_2ff first stage or on a handshake data register that stays stable
 # while a synchronized request is in flight, so it is bounded to one core
 # period instead of being timed against either clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -53,6 +53,14 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
+# The crossing and reset bounds are one core period of the functional
+# mode, which the 1228.8 MHz grade gives through the environment.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 1000
+}
+
 # The reset ports stay asynchronous in shift. With test_mode high they
 # drive the synchronous resets of their domain directly, so the bound
 # covers that fan-out as well as the synchronizer. The zero input delays
@@ -60,12 +68,12 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # clk and ring_clk stay asynchronous in shift, and no scan chain mixes
 # them. Functional crossings keep the same bound as in functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
