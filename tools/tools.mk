@@ -20,7 +20,7 @@ PNR_TOOL = $(shell $(LAYPNR) -version)
 $(SYNTH_NETLIST): export SYNTH_LIBS := $(SYNTH_LIBS)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	$(GATESYN) tools/synth.tcl design.json $(FUNC_SDC) $(SYNTH_DIR) \
+	$(GATESYN) tools/synth.tcl $(DESIGN) $(FUNC_SDC) $(SYNTH_DIR) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-046|^worst|^total' $(SYNTH_DIR)/synth.log
 
