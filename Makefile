@@ -4,20 +4,24 @@ TOP := babbitt_dpd
 BUILD := build
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-RTL_SOURCES := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+# The design file: release 1.0's, or a generated one of the same top
+DESIGN ?= design.json
+RTL_SOURCES := $(filter-out rtl/macros/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)))
 MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-# Slow corner Liberty. Flops and clock gates are RVT, logic may also take
-# the Vt flavours in SYNTH_VTS. Equivalence reads every flavour, because
-# layout repair and leakage recovery swap cells between them.
+# Slow corner Liberty. Flops take the Vt flavours in SYNTH_FLOP_VTS and
+# logic those in SYNTH_VTS, and clock gates stay RVT. Equivalence reads
+# every flavour, because layout repair and leakage recovery swap cells
+# between them.
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SYNTH_VTS ?= RVT LVT
+SYNTH_FLOP_VTS ?= RVT
 ss_logic_libs = $(foreach vt,$(1),$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz))
 ss_flop_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-SYNTH_LIBS := $(call ss_flop_libs,RVT) $(call ss_logic_libs,$(SYNTH_VTS)) $(MACRO_LIBS)
+SYNTH_LIBS := $(call ss_flop_libs,$(SYNTH_FLOP_VTS)) $(call ss_logic_libs,$(SYNTH_VTS)) $(MACRO_LIBS)
 EQUIV_LIBS := $(call ss_flop_libs,RVT LVT SLVT) $(call ss_logic_libs,RVT LVT SLVT) $(MACRO_LIBS)
 
 SYNTH_DIR := $(BUILD)/synth
@@ -50,7 +54,7 @@ endef
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/counts.txt
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,design.json $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS),$(SYNTH_TOOL))
+	$(call content_stamp,$(DESIGN) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS),$(SYNTH_TOOL) $(CORE_PERIOD_PS))
 
 $(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
 	python3 scripts/cell_counts.py $< $(foreach unit,$(COUNT_UNITS),--unit '$(unit)') \
@@ -68,6 +72,7 @@ export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/layout.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/grade.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
 	@test -n "$(LAYOUT_FLOORPLAN)" || { echo "flow/layout.mk gives no floorplan stage"; exit 1; }
@@ -83,15 +88,16 @@ equiv: $(EQUIV_DIR)/pass
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
 	@test -n "$(EQUIV_NETLIST)" || { echo "no placed netlist to compare"; exit 1; }
-	$(call content_stamp,design.json $(RTL_SOURCES) $(EQUIV_NETLIST) $(SYNTH_NETLIST) scripts/drop_output.py tools/tools.mk $(EQUIV_LIBS),$(EQUIV_TOOL) $(EQUIV_THREADS) $(EQUIV_WALL_S))
+	$(call content_stamp,$(DESIGN) $(RTL_SOURCES) $(EQUIV_NETLIST) $(SYNTH_NETLIST) scripts/drop_output.py tools/tools.mk $(EQUIV_LIBS),$(EQUIV_TOOL) $(EQUIV_THREADS) $(EQUIV_WALL_S))
 
 # Early sign-off of the constraints and taps on the placed DEF
 
 SIGNOFF_CORES ?= 4
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 early: $(LAYOUT_PLACED_DEF)
 	@test -n "$(LAYOUT_PLACED_DEF)" || { echo "no placed DEF to judge"; exit 1; }
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early $(LAYOUT_PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(BUILD) --early $(LAYOUT_PLACED_DEF)
 
 # Model, unit benches and the function checks of sign-off
 
@@ -148,15 +154,43 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: release 1.0's layout to GDS and ECO 1 on it, the sign-off
-# command on both levels, then the project's own checks on both blocks. It stops at the first
-# that fails; SIGNOFF OPEN (every failure listed in signoff/pending) goes on.
+# Releases 1.0 and 1.1 as recorded
+#
+# Both rebuild from their own scripts with the same final DEF and GDS,
+# byte for byte. The second target checks a copy whose ECO DEF has one
+# cell moved by a database unit, and passes only if the check fails.
 
-signoff: final layout-reports eco-final eco-reports eco-frozen-check
+RELEASE_DIGESTS := eco/release_1_0.sha256 eco/release_1_1.sha256
+release_digests_check = (cd $(1) && sha256sum --check --strict $(addprefix $(CURDIR)/,$(RELEASE_DIGESTS))) \
+    || { echo "releases: the final DEF or GDS in $(1) differs from the recorded release"; exit 1; }
+
+.PHONY: release-digests release-digests-fails
+
+release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	$(call release_digests_check,$(BUILD))
+
+release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	rm -rf $(BUILD)/release_digests_fails
+	mkdir -p $(BUILD)/release_digests_fails/final $(BUILD)/release_digests_fails/eco1/final
+	cp $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(BUILD)/release_digests_fails/final/
+	cp $(ECO_FINAL_GDS) $(BUILD)/release_digests_fails/eco1/final/
+	python3 tests/cases/checks/def_nudge.py $(ECO_FINAL_DEF) $(BUILD)/release_digests_fails/eco1/final/$(TOP).def
+	( $(call release_digests_check,$(BUILD)/release_digests_fails) ) > $(BUILD)/release_digests_fails/check.log 2>&1; \
+	    status=$$?; cat $(BUILD)/release_digests_fails/check.log; \
+	    test $$status -ne 0 && grep -q 'eco1/final/$(TOP).def: FAILED' $(BUILD)/release_digests_fails/check.log
+
+# Sign-off: release 1.0's layout to GDS, ECO 1 on it and the 1228.8 MHz
+# grade, the sign-off command on all three levels, then the project's own
+# checks on the three blocks. It stops at the first that fails; SIGNOFF
+# OPEN (every failure listed in signoff/pending) goes on.
+
+signoff: final layout-reports eco-final eco-reports eco-frozen-check release-digests release-digests-fails grade-layout-reports
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_eco1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS)
+	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/grade_1229mhz $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-eco1
+	$(MAKE) --no-print-directory grade-own-checks
 
 FORCE:
 

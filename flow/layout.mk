@@ -39,9 +39,13 @@ LAYOUT_CORNER_LIBS := $(subst _SS_,_FF_,$(filter %_SS_nldm_211120.lib.gz %_SS_nl
 
 # Stage digests
 
+# Settings that reach the stages through the environment (the speed
+# grade's) are part of every digest.
+LAYOUT_ENV_KEY = $(CORE_PERIOD_PS) $(LAYOUT_REPAIR_SLVT) $(LAYOUT_FAST_FLOPS)
+
 define layout_digest
 	@mkdir -p $(@D)
-	@{ echo '$(PNR_TOOL)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(PNR_TOOL) $(LAYOUT_ENV_KEY)'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -90,8 +94,11 @@ $(LAYOUT_DIR)/global_route.sha256: $(LAYOUT_DIR)/cts.sha256 FORCE
 $(LAYOUT_DIR)/detail_route.sha256: $(LAYOUT_DIR)/global_route.sha256 FORCE
 	$(call layout_digest,$< flow/detail_route.tcl $(LAYOUT_COMMON))
 
+# The recovery stage: release 1.0's swaps toward RVT, a speed grade's its own
+LAYOUT_RECOVER ?= recover
+
 $(LAYOUT_DIR)/recover.sha256: $(LAYOUT_DIR)/detail_route.sha256 FORCE
-	$(call layout_digest,$< flow/recover.tcl flow/recover_margins.tcl flow/recover_check.tcl $(LAYOUT_SHIFT_SDC) \
+	$(call layout_digest,$< flow/$(LAYOUT_RECOVER).tcl flow/recover_margins.tcl flow/recover_check.tcl $(LAYOUT_SHIFT_SDC) \
 	    $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/recover.sha256 FORCE
@@ -143,14 +150,14 @@ $(LAYOUT_DIR)/9_detail_route.def: $(LAYOUT_DIR)/detail_route.sha256 | $(LAYOUT_D
 # before it
 
 $(LAYOUT_DIR)/9_recover.def: $(LAYOUT_DIR)/recover.sha256 | $(LAYOUT_DIR)/9_detail_route.def
-	$(call layout_stage,recover)
+	$(call layout_stage,$(LAYOUT_RECOVER))
 	$(call layout_stage,recover_check,RECOVER_MODE=func RECOVER_SDC=$(LAYOUT_SDC))
 	mv $(LAYOUT_DIR)/recover_check.log $(LAYOUT_DIR)/recover_check_func.log
 	$(call layout_stage,recover_check,RECOVER_MODE=shift RECOVER_SDC=$(LAYOUT_SHIFT_SDC))
 	mv $(LAYOUT_DIR)/recover_check.log $(LAYOUT_DIR)/recover_check_shift.log
 	$(VT_CHECK) $(LAYOUT_DIR)/9_closed.v > $(LAYOUT_DIR)/reports/vt_closed.txt \
 	    || { cat $(LAYOUT_DIR)/reports/vt_closed.txt; exit 1; }
-	grep -E '^(recovery|worst slack|tns)' $(LAYOUT_DIR)/recover.log
+	grep -E '^(recovery|worst slack|tns)' $(LAYOUT_DIR)/$(LAYOUT_RECOVER).log
 	grep -hE '^(recovered|worst slack|tns)' $(LAYOUT_DIR)/recover_check_func.log $(LAYOUT_DIR)/recover_check_shift.log
 	tail -n 1 $(LAYOUT_DIR)/reports/vt_closed.txt
 
@@ -166,6 +173,13 @@ $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) $(LAYOUT_FINAL_GDS) &: $(LAYOUT_DIR)
 	tail -n 1 $(LAYOUT_DIR)/stream_gds.log
 
 final: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) $(LAYOUT_FINAL_GDS)
+
+# Stages by name, to stop a run where its result is judged
+.PHONY: cts global-route detail-route recover
+cts: $(LAYOUT_DIR)/7_cts.def
+global-route: $(LAYOUT_DIR)/8_global_route.def
+detail-route: $(LAYOUT_DIR)/9_detail_route.def
+recover: $(LAYOUT_DIR)/9_recover.def
 
 # Reports of the final layout: the clock trees at SS and FF in both modes,
 # one corner and mode a session, and the census of the hold buffers

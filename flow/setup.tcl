@@ -69,7 +69,12 @@ proc load_stage {name {sdc_files {}}} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     # Repairs stay with plain RVT and LVT cells: scan flops and clock
     # gates are placed by hand, and SLVT is kept for the timing closure.
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_SL}
+    # The 1228.8 MHz grade lets repair take SLVT (LAYOUT_REPAIR_SLVT).
+    set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+    if {![info exists ::env(LAYOUT_REPAIR_SLVT)] || !$::env(LAYOUT_REPAIR_SLVT)} {
+        lappend dont_use *_SL
+    }
+    set_dont_use $dont_use
 }
 
 # Cells added after the grid (scan flops, buffers) need their supply pins
