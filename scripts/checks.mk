@@ -21,6 +21,8 @@ CHECK_THREADS := 4
 CHECK_TIMEOUT_S := 900
 SCAN_DIR ?= $(CHECKS_DIR)/scan
 XSTATE_DIR ?= $(CHECKS_DIR)/xstate
+# Plusargs of the four-state run: +period_ns=0.8138 for the speed grade
+XSTATE_ARGS ?=
 
 CHECK_LEFS = $(LAYOUT_LEFS)
 CHECK_MODELS := $(CHECKS_DIR)/models/cells.f
@@ -68,6 +70,7 @@ check-scan: $(CHECK_MODELS)
 	cycles=$$(python3 -c 'import json, sys; print(max(row["length"] for row in json.load(open(sys.argv[1])).values()) + 160)' \
 	    $(SCAN_DIR)/chains.json) || { echo "check-scan: FAIL, no chain lengths"; exit 1; }; \
 	$(call gate_sim,$(SCAN_DIR),scan_shift_tb,+cycles=$$cycles,check-scan)
+	@grep '^SCAN clocks' $(SCAN_DIR)/sim.log || { echo "check-scan: FAIL, the bench printed no clocks"; exit 1; }
 	python3 scripts/scan_chains.py judge $(SCAN_DIR)/chains.json $(SCAN_DIR)/sim.log
 
 check-scan-fails: $(CHECK_MODELS)
@@ -76,7 +79,7 @@ check-scan-fails: $(CHECK_MODELS)
 	python3 tests/cases/checks/scan_enable_cut.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan_fails/netlist.v
 	$(MAKE) --no-print-directory check-scan FINAL_NETLIST=$(CHECKS_DIR)/scan_fails/netlist.v \
 	    SCAN_DIR=$(CHECKS_DIR)/scan_fails > $(CHECKS_DIR)/scan_fails/check.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|check-scan)' $(CHECKS_DIR)/scan_fails/check.log; \
+	    status=$$?; grep -E '^(FAIL|SCAN clocks|check-scan)' $(CHECKS_DIR)/scan_fails/check.log; \
 	    test $$status -ne 0 && grep -qE '^FAIL chain [0-9]+ on \S+: traced' $(CHECKS_DIR)/scan_fails/check.log
 
 # Four-state reset
@@ -90,12 +93,15 @@ check-scan-fails: $(CHECK_MODELS)
 check-xstate: $(CHECK_MODELS)
 	$(call need_file,$(FINAL_NETLIST),check-xstate)
 	$(call sim_list,$(FINAL_NETLIST),$(XSTATE_DIR),tb/gate/xstate_tb.sv)
-	$(call gate_sim,$(XSTATE_DIR),xstate_tb,,check-xstate)
+	$(call gate_sim,$(XSTATE_DIR),xstate_tb,$(XSTATE_ARGS),check-xstate)
 	@grep '^XSTATE' $(XSTATE_DIR)/sim.log
-	@if [ "$$(grep -E '^XSTATE (PASS|FAIL)' $(XSTATE_DIR)/sim.log | tail -n 1)" = "XSTATE PASS" ] \
+	@clocks=$$(sed -n 's/^XSTATE clocks: \(clk [0-9.]* ns, ring_clk [0-9.]* ns\), rst_n held \([0-9.]* ns\).*/\1, rst_n \2/p' \
+	    $(XSTATE_DIR)/sim.log); \
+	if [ -z "$$clocks" ]; then echo "check-xstate: FAIL, the bench printed no clocks"; exit 1; fi; \
+	if [ "$$(grep -E '^XSTATE (PASS|FAIL)' $(XSTATE_DIR)/sim.log | tail -n 1)" = "XSTATE PASS" ] \
 	    && ! grep -q 'XSTATE FAIL' $(XSTATE_DIR)/sim.log; then \
-	    echo "check-xstate: pass, $$(grep -o '[0-9]* coefficients and [0-9]* ring bytes' $(XSTATE_DIR)/sim.log) offered after both resets, valids never unknown"; \
-	else echo "check-xstate: FAIL, $$(grep -o '[0-9]* faults' $(XSTATE_DIR)/sim.log || echo 'no verdict from the bench')"; exit 1; fi
+	    echo "check-xstate: pass, $$(grep -o '[0-9]* coefficients and [0-9]* ring bytes' $(XSTATE_DIR)/sim.log) offered after both resets, valids never unknown ($$clocks)"; \
+	else echo "check-xstate: FAIL, $$(grep -o '[0-9]* faults' $(XSTATE_DIR)/sim.log || echo 'no verdict from the bench') ($$clocks)"; exit 1; fi
 
 check-xstate-fails: $(CHECK_MODELS)
 	$(call need_file,$(FINAL_NETLIST),check-xstate-fails)
@@ -103,8 +109,8 @@ check-xstate-fails: $(CHECK_MODELS)
 	python3 tests/cases/checks/xstate_valid_loop.py $(FINAL_NETLIST) $(CHECKS_DIR)/xstate_fails/netlist.v \
 	    $(addprefix --lef ,$(CHECK_LEFS))
 	$(MAKE) --no-print-directory check-xstate FINAL_NETLIST=$(CHECKS_DIR)/xstate_fails/netlist.v \
-	    XSTATE_DIR=$(CHECKS_DIR)/xstate_fails > $(CHECKS_DIR)/xstate_fails/check.log 2>&1; \
-	    status=$$?; grep -E '^(XSTATE FAIL|check-xstate)' $(CHECKS_DIR)/xstate_fails/check.log; \
+	    XSTATE_DIR=$(CHECKS_DIR)/xstate_fails XSTATE_ARGS='$(XSTATE_ARGS)' > $(CHECKS_DIR)/xstate_fails/check.log 2>&1; \
+	    status=$$?; grep -E '^(XSTATE (FAIL|clocks)|check-xstate)' $(CHECKS_DIR)/xstate_fails/check.log; \
 	    test $$status -ne 0 && grep -q 'ring_out_valid is unknown' $(CHECKS_DIR)/xstate_fails/check.log
 
 # Vt mix and slow-corner leakage

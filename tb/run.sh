@@ -7,6 +7,10 @@
 # same bench in the four-state simulator, starting from unknown values,
 # and --random-start the two-state one with every register and memory
 # drawn at random from the seed. Exit status 1 if any run fails.
+#
+# BENCH_PERIOD_NS and BENCH_RING_PERIOD_NS set the clocks of every run
+# (1.0 and 4.99 ns), BENCH_DESIGN another design file and BENCH_BUILD the
+# build folder (build/tb), both relative to the repository root.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -20,32 +24,44 @@ while [[ $# -gt 0 ]]; do
         --four-state) four_state=1; shift ;;
         --random-start) random_start=1; shift ;;
         --seed) seed=$2; shift 2 ;;
-        -h|--help) sed -n '2,9p' "$0"; exit 0 ;;
+        -h|--help) sed -n '2,13p' "$0"; exit 0 ;;
         *) runs+=("$1"); shift ;;
     esac
 done
 
-build=build/tb
+# Clocks
+period_ns=${BENCH_PERIOD_NS:-1.0}
+ring_period_ns=${BENCH_RING_PERIOD_NS:-4.99}
+for value in "$period_ns" "$ring_period_ns"; do
+    if ! python3 -c 'import sys; sys.exit(0 if float(sys.argv[1]) > 0 else 1)' "$value" 2>/dev/null; then
+        echo "not a clock period in ns: $value" >&2
+        exit 2
+    fi
+done
+clocks=("+period_ns=$period_ns" "+ring_period_ns=$ring_period_ns")
+
+design=${BENCH_DESIGN:-design.json}
+build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build/logs"
 
 # Sources: the design, the RAM models and our clock-gate model. The list
 # holds absolute paths because build/ is a symbolic link.
-python3 - "$build/design.f" <<'PYTHON'
+python3 - "$design" "$build/design.f" <<'PYTHON'
 import json, os, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[1]))
 files = design["files"] + ["rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeram_256x128.sv",
                            "rtl/macros/fakeram7_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"]
-with open(sys.argv[1], "w") as handle:
+with open(sys.argv[2], "w") as handle:
     for name in files:
         handle.write(os.path.abspath(name) + "\n")
 PYTHON
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 
 if [[ ${#runs[@]} -eq 0 ]]; then
     mapfile -t runs < <(python3 -c '
-import json
-for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
-    print(plusargs.split("=", 1)[1])')
+import json, sys
+for plusargs in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(plusargs.split("=", 1)[1])' "$design")
 fi
 
 objects=$build/obj
@@ -62,20 +78,22 @@ if [[ $four_state -eq 0 ]]; then
         > "$build/logs/build.log" 2>&1 || { tail -n 30 "$build/logs/build.log"; exit 1; }
 fi
 
+echo "design $design, clk $period_ns ns, ring_clk $ring_period_ns ns"
 failed=()
 total_start=$(date +%s.%N)
 printf '%-14s %-6s %8s\n' run result seconds
 for run in "${runs[@]}"; do
     log="$build/logs/$run.log"
+    echo "+test=$run ${clocks[*]}" > "$log"
     start=$(date +%s.%N)
     if [[ $random_start -eq 1 ]]; then
-        "$objects/bench" "+test=$run" "+verilator+rand+reset+2" "+verilator+seed+$seed" "+period_ns=1.0" \
-            > "$log" 2>&1 || true
+        "$objects/bench" "+test=$run" "+verilator+rand+reset+2" "+verilator+seed+$seed" "${clocks[@]}" \
+            >> "$log" 2>&1 || true
     elif [[ $four_state -eq 0 ]]; then
-        "$objects/bench" "+test=$run" "+period_ns=1.0" > "$log" 2>&1 || true
+        "$objects/bench" "+test=$run" "${clocks[@]}" >> "$log" 2>&1 || true
     else
-        tools/unit_sim.sh "$build/design.f" "$bench_files" babbitt_dpd_tb "$seed" "+test=$run" "+period_ns=1.0" \
-            > "$log" 2>&1 || true
+        tools/unit_sim.sh "$build/design.f" "$bench_files" babbitt_dpd_tb "$seed" "+test=$run" "${clocks[@]}" \
+            >> "$log" 2>&1 || true
     fi
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     # A run passes when BENCH PASS is the last line that the bench printed

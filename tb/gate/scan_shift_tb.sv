@@ -45,6 +45,8 @@ module scan_shift_tb;
         forever #5 ring_clk = ~ring_clk;
     end
 
+    initial $display("SCAN clocks: clk 10.0 ns, ring_clk 10.0 ns starting 2.5 ns later");
+
     int cycles;
     bit core_done;
     bit ring_done;

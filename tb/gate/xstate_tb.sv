@@ -1,9 +1,7 @@
 // Four-state reset check of a gate netlist: from all-X, both resets at their minimum lengths
 module xstate_tb;
 
-    localparam real CLK_PERIOD = 1.0;
     localparam real RING_PERIOD = 5.0;
-    localparam real CORE_RESET_NS = 32.0 * CLK_PERIOD;
     localparam real RING_RESET_NS = 8.0 * RING_PERIOD;
     localparam int  TRANSFERS = 16;
     localparam int  DEADLINE_CYCLES = 20000;
@@ -45,11 +43,30 @@ module xstate_tb;
         .scan_out      (scan_out)
     );
 
-    always #(CLK_PERIOD / 2.0) clk = ~clk;
+    // Core clock from +period_ns (default 1.0). The minimum rst_n is 32 clk
+    // or 4 ring_clk cycles, whichever is longer.
+    //
+    // The simulator rounds each delay to 1 ps, so 0.8138 ns runs as two
+    // half periods of 407 ps. The reset is counted in that clock, because
+    // 32 periods of 0.8138 ns fall short of 32 cycles at 0.814 ns.
+    real clk_period = 1.0;
+    real half_period;
+    real core_reset_ns;
 
     initial begin
-        #(RING_PERIOD * 0.37);
-        forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+        if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
+        if (clk_period <= 0.0) $fatal(1, "xstate_tb: +period_ns must be above 0");
+        half_period = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+        core_reset_ns = (64.0 * half_period > 4.0 * RING_PERIOD) ? 64.0 * half_period : 4.0 * RING_PERIOD;
+        $display("XSTATE clocks: clk %0.4f ns, ring_clk %0.4f ns, rst_n held %0.3f ns, ring_rst_n held %0.3f ns",
+                 clk_period, RING_PERIOD, core_reset_ns, RING_RESET_NS);
+        fork
+            forever #(half_period) clk = ~clk;
+            begin
+                #(RING_PERIOD * 0.37);
+                forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+            end
+        join_none
     end
 
     // Edge counts from each reset's fall. From the third edge on, each
@@ -75,8 +92,16 @@ module xstate_tb;
         end
     endfunction
 
+    // Measured clk period
+    realtime first_rise;
+    realtime last_rise;
+    longint  rises = 0;
+
     always @(posedge clk) begin
         if (core_in_reset >= 0) core_edges++;
+        if (rises == 0) first_rise = $realtime;
+        last_rise = $realtime;
+        rises++;
     end
 
     always @(posedge ring_clk) begin
@@ -155,10 +180,10 @@ module xstate_tb;
         core_in_reset = 0;
         ring_in_reset = 0;
         fork
-            #(CORE_RESET_NS) rst_n = 1'b1;
+            #(core_reset_ns) rst_n = 1'b1;
             #(RING_RESET_NS) ring_rst_n = 1'b1;
         join
-        $display("XSTATE resets released: rst_n after %0.1f ns, ring_rst_n after %0.1f ns", CORE_RESET_NS, RING_RESET_NS);
+        $display("XSTATE resets released: rst_n after %0.3f ns, ring_rst_n after %0.3f ns", core_reset_ns, RING_RESET_NS);
 
         // Quiet for a while, then read ID
         repeat (20) @(negedge ring_clk);
@@ -185,6 +210,7 @@ module xstate_tb;
         repeat (200) @(negedge clk);
 
         if (!core_checked || !ring_checked) fail("an output was never sampled");
+        $display("XSTATE clk period seen %0.4f ns over %0d cycles", (last_rise - first_rise) / (rises - 1), rises - 1);
         $display("XSTATE checked %0d clk and %0d ring_clk edges from the third edge of each reset",
                  core_edges - 2, ring_edges - 2);
         $display("XSTATE %0d coefficients and %0d ring bytes offered, all known", transfers, ring_bytes);
