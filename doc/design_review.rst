@@ -5,7 +5,9 @@ Babbitt-DPD design review
 The plan was reviewed against the statement of work before design began,
 and again once the specification was written (rows S1 to S4). Each row
 gives a case that failed in the plan, the change now in the specification
-or the reason for none, and the test or run that covers it.
+or the reason for none, and the test or run that covers it. The later
+work on the released block has sections of its own, ECO 1 with rows E1 to
+E6 and the 1228.8 MHz speed grade with its rows S1 to S5.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +271,95 @@ result.
      - Every new case goes into an existing run, and no run is added.
      - Design check on ``babbitt_dpd_eco1`` (eleven runs). The case-to-run
        table of run record eco1.
+
+
+Speed grade at 1228.8 MHz
+=========================
+
+The plan of release 2.0, release 1.1's design laid out afresh at 813.8 ps
+(the specification's section Speed grade at 1228.8 MHz), was reviewed
+against the statement of work, the grade's sign-off limits and the
+released design. The review looked at ordinary operation at the new clock,
+at limits, resets, mode changes and the new clock ratio, and at the
+budgets, the lock and CI. Rows S1 to S5 of this section are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan asked for a hand-off LEF equal to release 1.1's. The
+       abstract LEF blocks every layer the layout uses, the Vt implants
+       among them. Release 1.1's has 24 obstruction rectangles on 12 layers
+       (LVTN, LVTP, RVTN, RVTP, M1 to M8) in 38 lines, and one SLVT cell
+       adds SLVTN and SLVTP (44 lines), so the comparison fails on a block
+       whose footprint is the same.
+     - serious
+     - The drop-in match is the outline, the OVERLAP polygon, the pins,
+       the pin order and the obstructions on M1 to M9. The implant layers
+       may differ, and the integration notes say so.
+     - The grade's LEF comparison against release 1.1's in
+       ``make grade-handoff``, seen to fail on a moved pin, with the
+       implant layers listed.
+   * - S2
+     - At SS the data path gets (813.8 - 76) / 1.05 = 703 ps, 20% under
+       the 880 ps of 1.0 GHz, and the RVT scan flop takes 104 ps of it, so
+       the logic of a worst path must be 23% faster. The worst cones
+       already hold most of release 1.0's LVT cells, and SLVT gains only
+       16% over LVT, which leaves them about 55 ps over with RVT flops.
+       The plan also counted a miss as a release under the release bars.
+     - serious
+     - Timing-driven synthesis at 813.8 ps, sizing and buffering, LVT and
+       then SLVT, and LVT or SLVT flops on the lane accumulators and
+       product registers (about 57 ps each), counted in the Vt caps and
+       checked for hold at FF. A read-only timing of release 1.1's block
+       at 813.8 ps with the Vt set in a scratch session comes first. A
+       path that three well-founded attempts cannot close is listed as
+       open with its best slack and cause, and the grade is then not
+       signed off.
+     - Run records grade_scratch_timing and grade_closure. Sign-off slack
+       on ``babbitt_dpd_1229mhz`` at SS in func and shift.
+   * - S3
+     - The plan said that the chip team changes only the timing models.
+       Power rises from 58 mW to about 71 mW at the workload, because the
+       RAMs' Liberty power scales with the clock, so the chip grid's share
+       of the 3% drop shrinks. SETTLE and CAP_TIMEOUT count clk cycles
+       (600 cycles fall from 600 ns to 488 ns), the scan chains and the
+       crossing bounds change, and ID is the same, so software cannot
+       tell the grade from release 1.1.
+     - serious
+     - The specification lists what changes for the chip. The integration
+       notes give the grade's power and drop with the chip's remaining
+       share, the cycle-counting fields that firmware scales by 1.2288,
+       the chain lengths and the bounds.
+     - The integration notes' section on the grade, with figures from the
+       grade's sign-off run.
+   * - S4
+     - Release 1.0's recovery stage swaps only to RVT. An SLVT cell of
+       20 ps on a path with 10 ps of slack takes 29.6 ps in RVT and is
+       refused, although LVT (23.8 ps) would keep 6.2 ps and cut its
+       leakage from 30.7 to 4.8 nW. Every such cell stays SLVT.
+     - minor
+     - The grade has a recovery stage of its own, with a second pass from
+       SLVT to LVT where RVT misses and the same checks. Release 1.0's
+       stage and the releases' digests do not change.
+     - The grade's recovery in run record grade_closure, with the Vt mix
+       and SS leakage after each pass.
+   * - S5
+     - The bench runner passes a 1.0 ns period to every run, the
+       four-state reset bench fixes a 1.0 ns clock and a 32 ns core reset,
+       and the ECO level's design file gives clk at 1.0 ns. Locked as they
+       are, the grade's bench, gate-level, mutant and four-state runs
+       would all run at 1.0 GHz.
+     - minor
+     - The runner and the gate-level check benches stay out of the lock
+       and may take the period as a variable whose default is release
+       1.0's. The grade has its own design file with clk at 0.8138 ns, and
+       the bench runs at the grade's clocks.
+     - The grade's bench and own-check logs, with the clocks they ran at
+       (run record grade_bench).

@@ -13,7 +13,9 @@ until the error energy falls below a threshold or an iteration limit is
 reached.
 
 The block is one flat hard macro on ASAP7 with six SRAMs, clocked at
-1.0 GHz. Software reaches it over an 8-bit register ring on its own clock.
+1.0 GHz, and release 2.0 is the same design laid out for 1228.8 MHz
+(section Speed grade at 1228.8 MHz). Software reaches it over an 8-bit
+register ring on its own clock.
 What is seen at the ports and in the registers is given in the Babbitt-DPD
 interface description. This document fixes the arithmetic, the sequence of
 a run, the resets and the implementation plan.
@@ -431,9 +433,10 @@ Clocks, resets and crossings
 Clocks
 ------
 
-``clk`` runs the whole datapath at 1.0 GHz. ``ring_clk`` runs the ring node
-at 200 MHz and is asynchronous to ``clk``. In scan shift both run at
-100 MHz. Both clocks must run whenever either reset is asserted.
+``clk`` runs the whole datapath at 1.0 GHz, or at 1228.8 MHz in the speed
+grade. ``ring_clk`` runs the ring node at 200 MHz and is asynchronous to
+``clk``. In scan shift both run at 100 MHz. Both clocks must run whenever
+either reset is asserted.
 
 Resets
 ------
@@ -455,11 +458,12 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 ``rst_n`` must be held low for at least 32 clk cycles and 4 ring_clk cycles,
-whichever is longer (32 ns at the functional clocks). That covers the three
-synchronizer stages, the clock gates' latches opening, one edge on every
-synchronously reset flop, and the return to idle of a crossing handshake in
-flight (2 ring_clk cycles for the far side's synchronized request, which is
-its acknowledge, to fall, and 2 clk cycles to see it).
+whichever is longer (32 ns at 1.0 GHz and 26.0 ns in the speed grade).
+That covers the three synchronizer stages, the clock gates' latches
+opening, one edge on every synchronously reset flop, and the return to idle
+of a crossing handshake in flight (2 ring_clk cycles for the far side's
+synchronized request, which is its acknowledge, to fall, and 2 clk cycles
+to see it).
 
 ``ring_rst_n`` must be held low for at least 8 ring_clk cycles (40 ns).
 That covers the three stages, the ring's registers and an in-flight
@@ -522,7 +526,8 @@ a few ring_clk cycles, and a ring read returns either the old or the new
 value of a register, never a mix.
 
 Every crossing and asynchronous input is timed with set_max_delay
--ignore_clock_latency of 1.0 ns and set_false_path -hold.
+-ignore_clock_latency of one core period (1.0 ns, and 813.8 ps in the
+speed grade) and set_false_path -hold.
 
 
 Implementation
@@ -1062,3 +1067,181 @@ SS leakage                 146.9 uW       147.8 uW
 ========================== ============== ==============
 
 The figures of 1.1 are from run record eco1.
+
+
+Speed grade at 1228.8 MHz
+=========================
+
+Release 2.0 is a speed grade of release 1.1. Release 1.1's RTL (interface
+version 2, that is release 1.0's sources with the ECO 1 patch) is laid out
+afresh for a ``clk`` of 1228.8 MHz, five fourths of the 983.04 MS/s sample
+rate, so that a chip can clock the engine from its converter clock. The
+period is 813.8 ps at SS (0.63 V, 100 C), rounded down from 813.802 ps.
+
+In function and footprint the grade is a drop-in for release 1.1. The
+outline, the macros, the pins and their order and the obstructions on M1
+to M9 are the same, so the chip's floorplan and routing do not change.
+``ring_clk`` stays at 200 MHz and scan shift at 100 MHz. Every other target
+is release 1.0's: 30 ps of setup and 8 ps of hold uncertainty, 5% OCV, the
+port budgets with their values in ps (``cap_*`` 400 ps, ``coef_*`` 450 ps,
+the ring 2.25 ns), a static drop of 3%, SLVT at most 25% and RVT at least
+35% of the standard cells, and an update time within 42,112 cycles.
+
+Level and build
+---------------
+
+The grade is a sign-off level of its own, ``babbitt_dpd_1229mhz``, with the
+configuration signoff/babbitt_dpd_1229mhz.toml. ``make grade-design``,
+``make grade-place`` and ``make grade-final`` build it in
+build/grade_1229mhz from the same patched copy of the sources as the ECO
+level. Its design file is the ECO level's with clk at 0.8138 ns, written
+by scripts/grade_design.py. The shared constraints (constraints/func.sdc
+and constraints/shift.sdc) read the core period from CORE_PERIOD_PS and
+bound the crossings and reset inputs to one period. The grade sets
+CORE_PERIOD_PS to 813.8. Without it the constraints keep release 1.0's
+1000 ps, and releases 1.0 and 1.1 must still rebuild to their recorded
+final DEF and GDS digests.
+
+Timing budget
+-------------
+
+A register-to-register path at SS loses 30 ps to the setup uncertainty,
+about 25 ps to the capturing flop's setup and about 21 ps to the 5% derates
+on the part of the clock path that launch and capture do not share. Its
+data path also carries the 5% late derate, so from the launching clock pin
+it may take (T - 76) / 1.05 for a period T. The RVT scan flop's
+clock-to-output at SS takes about 104 ps of that, and the logic gets the
+rest.
+
+=============================== ============= ===============
+Figure                          1.0 GHz       1228.8 MHz
+=============================== ============= ===============
+period T                        1000 ps       813.8 ps
+data path, (T - 76) / 1.05      880 ps        703 ps
+RVT flop clock-to-output        104 ps        104 ps
+logic                           776 ps        599 ps
+=============================== ============= ===============
+
+The data path is 20% shorter, and the logic of a worst path must be 23%
+faster. Against the kit's RVT inverter at SS the other flavours give:
+
+=========== ============ =============
+Vt          Delay        Leakage
+=========== ============ =============
+RVT         1            1
+LVT         about 0.80   about 6.4
+SLVT        about 0.67   about 40
+=========== ============ =============
+
+Threshold voltages in the grade
+-------------------------------
+
+The worst cones of release 1.0 are the lane accumulate from ``first_3`` to
+``acc_im[47]``, the lanes' partial products and the basis generator's
+terms. They already hold most of its 2,930 LVT cells, so LVT alone will
+not bring them to 599 ps. The means are taken in this order:
+
+1. Timing-driven synthesis at 813.8 ps.
+2. Sizing and buffering.
+3. LVT and then SLVT on the critical cones.
+4. LVT or SLVT flops on the lane accumulators (``acc_re``, ``acc_im``) and
+   the product registers (``product_re``, ``product_im`` and the partial
+   products ``rr_low`` to ``ir_high``). A faster flop there saves about
+   57 ps of clock-to-output and setup.
+
+======================================= ===============================
+Cells                                   Vt
+======================================= ===============================
+clock gates, clock trees                RVT
+lane accumulator and product flops      RVT, LVT or SLVT, path by path
+other flops                             RVT
+logic                                   RVT and LVT, SLVT path by path
+======================================= ===============================
+
+The faster flops count in the Vt caps and are checked for hold at FF.
+
+SLVT is spent path by path rather than cone by cone, because 16
+instances of the block sit in a passively cooled enclosure. With 25% SLVT
+the standard cells would leak about 1 mW at SS, against about 148 uW for
+release 1.1's standard cells and 773 uW for its RAMs. The closure record
+gives the mix and the SS leakage after each step (run record
+grade_closure).
+
+Before the layout, release 1.1's routed block is timed read-only at
+813.8 ps in a scratch session, with its worst cones and their flops set to
+LVT and SLVT. This shows which paths the means above can close and how
+many cells they need (run record grade_scratch_timing).
+
+The lane's 48-bit complex accumulate stays in one cycle, as in section
+Pipeline and timing plan, and the RTL does not change for the grade. A
+path that three different, well-founded attempts cannot close is listed
+as open with its best slack and its cause, together with the RTL change
+that would remove it and its cost in cycles. The grade is then not
+signed off.
+
+Leakage recovery in the grade
+-----------------------------
+
+Release 1.0's recovery stage swaps only to RVT, and it stays as it is. The
+grade has a recovery stage of its own with two passes. The first swaps
+LVT and SLVT cells to their RVT twins as release 1.0's stage does. The
+second tries the LVT twin of every SLVT cell that the first pass had to
+leave. Both passes keep the footprint and the placement and make the same
+checks as release 1.0's stage, with 5 ps of setup kept at SS and FF.
+
+For example, an SLVT cell of 20 ps on a path with 10 ps of slack would
+take 29.6 ps in RVT and leave 0.4 ps, under the 5 ps, so the first pass
+refuses it. Its LVT twin takes 23.8 ps and keeps 6.2 ps, and the cell's
+leakage falls from 30.7 nW to 4.8 nW.
+
+Layout of the grade
+-------------------
+
+The floorplan, the macro placement, the pins, the power grid and the
+structure of the clock trees are release 1.0's, because the footprint must
+not change. Placement, the clock trees, the scan chains, the routing and
+the recovery are built again at the grade's period. Faster cells take hold
+margin at FF, so the hold buffers are reported against release 1.0's
+1,568. The IR drop is analysed again with the grade's workload activity.
+
+What changes for the chip
+-------------------------
+
+The integration notes give the figures of the grade's sign-off run.
+
+=========================== ================================================
+Item                        Change from release 1.1
+=========================== ================================================
+timing models               new Liberty at SS and FF
+power                       about 71 mW at the workload against 58 mW,
+                            because the RAMs' Liberty power scales with the
+                            clock (estimate)
+IR drop                     the chip grid's share of the 3% shrinks
+leakage                     set by the grade's Vt mix
+scan chains                 new lengths from the new stitching
+crossing and reset bounds   813.8 ps
+SETTLE, CAP_TIMEOUT         counted in clk cycles, so firmware scales them
+                            by 1.2288 to keep a time (600 cycles fall from
+                            600 ns to 488 ns)
+ID                          0xBD0200LL, unchanged
+abstract LEF                implant-layer obstructions SLVTN and SLVTP
+                            added once the grade uses SLVT
+=========================== ================================================
+
+Software cannot tell the grade from release 1.1 by its registers. The
+abstract LEF blocks every layer the layout uses, the Vt implants among
+them, so the drop-in match covers the outline, the OVERLAP polygon, the
+pins, the pin order and the obstructions on M1 to M9, and the implant
+layers may differ.
+
+Verification of the grade
+-------------------------
+
+The grade is judged by release 1.1's testbench and cases, which stay
+locked. The bench runs at the grade's clocks on the RTL, on the grade's
+synthesized netlist and on its final netlist. The project's own checks run
+on the grade's block: scan through every chain, the four-state reset at
+the grade's clock with the minimum reset, the Vt mix and the layout
+checks. Equivalence is proven against the patched RTL. The bench and
+own-check logs are in run record grade_bench, and the release run in run
+record release_2_0.
