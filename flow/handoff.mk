@@ -5,19 +5,47 @@
 # parasitics are written one corner a session. Release 1.0's abstract LEF
 # is also written, from its own final layout, so that the check can show
 # that the chip team's LEF did not change.
+#
+# Run for the 1228.8 MHz grade (GRADE_LEVEL set), the same views come from
+# the grade's own final stage, with its core period in the environment, and
+# the LEF is held to release 1.1's in the parent build folder.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
+
+ifndef GRADE_LEVEL
 HANDOFF_LAYOUT_DIR := $(ECO_LAYOUT_DIR)
 HANDOFF_STAGE := 12_eco_final
 HANDOFF_FINAL_DIR := $(ECO_FINAL_DIR)
 HANDOFF_FINAL_DEF := $(ECO_FINAL_DEF)
 HANDOFF_FINAL_NETLIST := $(ECO_FINAL_NETLIST)
-HANDOFF_FINAL_ODB := $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).odb
 HANDOFF_RELEASED_LEF := $(HANDOFF_WORK)/release_1_0/$(TOP).lef
+HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py
+HANDOFF_CLOCK_PERIOD := 1000.0000
+HANDOFF_FAST_PERIOD := 900.0000
+else
+HANDOFF_LAYOUT_DIR := $(LAYOUT_DIR)
+HANDOFF_STAGE := 10_final
+HANDOFF_FINAL_DIR := $(LAYOUT_FINAL_DIR)
+HANDOFF_FINAL_DEF := $(LAYOUT_FINAL_DEF)
+HANDOFF_FINAL_NETLIST := $(LAYOUT_FINAL_NETLIST)
+
+# The grade's repairs may place SLVT cells, which add SLVTN and SLVTP
+# obstructions to the abstract. Those implant layers are listed, and every
+# other layer, the pins and their order must equal release 1.1's.
+HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/handoff/$(TOP).lef
+HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order --implants-may-differ
+
+ifndef CORE_PERIOD_PS
+$(error the grade's hand-off needs CORE_PERIOD_PS in the environment)
+endif
+HANDOFF_CLOCK_PERIOD := $(shell awk 'BEGIN { printf "%.4f", $(CORE_PERIOD_PS) }')
+HANDOFF_FAST_PERIOD := $(shell awk 'BEGIN { printf "%.4f", 0.9 * $(CORE_PERIOD_PS) }')
+endif
+HANDOFF_FINAL_ODB := $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).odb
 
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v def)
 HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
@@ -78,8 +106,10 @@ HANDOFF_LEF_CHECK = python3 flow/handoff_check_lef.py --def $(HANDOFF_FINAL_DEF)
 
 # Release 1.0's LEF, from its own final database, and the comparison of
 # pins, outline and obstructions with it. The comparison must fail on a
-# copy of the new LEF with one pin moved.
+# copy of the new LEF with one pin moved. The grade takes release 1.1's
+# LEF as it stands and never rebuilds it.
 
+ifndef GRADE_LEVEL
 $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: HANDOFF_LAYOUT_DIR := $(LAYOUT_DIR)
 $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: HANDOFF_STAGE := 10_final
 $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: $(LAYOUT_FINAL_DEF) flow/handoff_lef.tcl
@@ -88,13 +118,17 @@ $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: $(LAYOUT_FINAL_DEF) flow/handof
 
 $(HANDOFF_RELEASED_LEF): $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef flow/handoff_lef.py flow/outline.tcl
 	python3 flow/handoff_lef.py --raw $< --outline flow/outline.tcl --free-layer M9 --out $@
+else
+$(HANDOFF_RELEASED_LEF):
+	@echo "$@ is missing: release 1.1's LEF is written by make handoff in $(or $(RELEASE_BUILD),the parent build folder)"; exit 1
+endif
 
 handoff-lef-same: $(HANDOFF_LEF) $(HANDOFF_RELEASED_LEF)
-	python3 flow/handoff_lef_compare.py $(HANDOFF_RELEASED_LEF) $(HANDOFF_LEF)
+	$(HANDOFF_LEF_COMPARE) $(HANDOFF_RELEASED_LEF) $(HANDOFF_LEF)
 
 handoff-lef-same-fails: $(HANDOFF_LEF) $(HANDOFF_RELEASED_LEF)
 	python3 tests/cases/lef_pin_moved.py $(HANDOFF_LEF) $(HANDOFF_WORK)/pin_moved.lef
-	python3 flow/handoff_lef_compare.py $(HANDOFF_RELEASED_LEF) $(HANDOFF_WORK)/pin_moved.lef \
+	$(HANDOFF_LEF_COMPARE) $(HANDOFF_RELEASED_LEF) $(HANDOFF_WORK)/pin_moved.lef \
 	    > $(HANDOFF_WORK)/pin_moved.log; status=$$?; cat $(HANDOFF_WORK)/pin_moved.log; \
 	    test $$status -eq 1 && grep -q '^FAIL pin coef_valid' $(HANDOFF_WORK)/pin_moved.log
 
@@ -163,7 +197,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_FINAL_ODB) $(HANDOFF_DI
 # The comparison must fail on a stand-alone copy whose core clock is 10%
 # faster than the source's.
 handoff-sdc-check-fails: $(HANDOFF_DIR)/$(TOP)_func.sdc
-	sed 's/^create_clock -name clk -period 1000.0000 /create_clock -name clk -period 900.0000 /' $< \
+	sed 's/^create_clock -name clk -period $(HANDOFF_CLOCK_PERIOD) /create_clock -name clk -period $(HANDOFF_FAST_PERIOD) /' $< \
 	    > $(HANDOFF_WORK)/fast_clock.sdc
 	! cmp -s $< $(HANDOFF_WORK)/fast_clock.sdc
 	$(call handoff_session,handoff_sdc,sdc_fast_clock,HANDOFF_MODE_SDC=$(HANDOFF_WORK)/fast_clock.sdc \
