@@ -99,6 +99,12 @@ early: $(LAYOUT_PLACED_DEF)
 	@test -n "$(LAYOUT_PLACED_DEF)" || { echo "no placed DEF to judge"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(BUILD) --early $(LAYOUT_PLACED_DEF)
 
+# Release 1.0 is not placed in CI, so its constraints are judged on its
+# synthesized netlist
+early-synth: $(SYNTH_NETLIST)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) -D build=$(BUILD) --early $(SYNTH_NETLIST) \
+	    --out $(BUILD)/signoff/early_synth
+
 # Model, unit benches and the function checks of sign-off
 
 lint:
@@ -122,16 +128,15 @@ unit-test:
 bench:
 	bash tb/run.sh
 
-# The goals include the die area, which the placement check measures, so
-# this partial run judges the placed DEF as well. Release 1.0's RTL is
-# frozen, with its coverage and mutant figures recorded at the release, so
-# the ECO's level runs them on the patched RTL instead.
-function: $(LAYOUT_PLACED_DEF)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,placement,goals \
-	    -D build=$(BUILD) -D def_file=layout/6_detail_place.def --out $(BUILD)/signoff/function
+# The released levels keep their lock, design and bench checks. Their RTL
+# is frozen, with coverage and mutants recorded at each release, so those
+# run on the grade's level (flow/grade.mk), which builds the patched RTL.
+function:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    -D build=$(BUILD) --out $(BUILD)/signoff/function
 
 function-eco1: $(ECO_DESIGN)
-	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
 	    -D build=$(BUILD) --out $(BUILD)/signoff/function_eco1
 
 # The ECO's level is not placed in CI, so its constraints are judged on
@@ -141,9 +146,10 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 	    --out $(BUILD)/signoff/early_eco1
 
 # The whole CI sequence, one step after the other (.ci/run calls each step
-# on its own and counts them)
-CI_STEPS := lint model-test cases-check unit-test place function floorplan-check floorplan-check-fails equiv early \
-    eco-unit-test function-eco1 early-eco1
+# on its own and counts them). The layout through placement, equivalence
+# and the placed checks run on the 1228.8 MHz grade, the design under work.
+CI_STEPS := lint model-test cases-check unit-test eco-unit-test function function-eco1 early-synth early-eco1 \
+    grade-place grade-function grade-floorplan-check grade-floorplan-check-fails grade-equiv grade-early
 
 ci:
 	@failed=0; passed=0; \

@@ -181,13 +181,52 @@ set coef_pins [concat {coef_ready coef_valid} [port_bits coef_branch*] \
 place_edge_pins $coef_pins M4 notch_west [expr {$notch_y + 2.0}] [expr {$core_top - 2.0}]
 
 # Pins on the die edges
+#
+# The pin placer chooses tracks by the netlist, so a speed grade would get
+# other positions. A grade names release 1.0's floorplan in LAYOUT_PIN_DEF
+# instead, and every pin is set where it lies there, since the chip's wires
+# to the block must not move.
 
-set_io_pin_constraint -pin_names [concat {ring_clk ring_rst_n ring_in_valid} [port_bits ring_in_data*]] \
-    -region left:2-30
-set_io_pin_constraint -pin_names [concat {ring_out_valid} [port_bits ring_out_data*]] \
-    -region bottom:2-14
-set_io_pin_constraint -pin_names [concat {scan_en test_mode} [port_bits scan_in*] [port_bits scan_out*]] \
-    -region bottom:16-40
-place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:*
+set ring_input_pins [concat {ring_clk ring_rst_n ring_in_valid} [port_bits ring_in_data*]]
+set ring_output_pins [concat {ring_out_valid} [port_bits ring_out_data*]]
+set scan_pins [concat {scan_en test_mode} [port_bits scan_in*] [port_bits scan_out*]]
+
+proc place_pins_as {def_file names} {
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    set pattern {- (\S+) \+ NET \S+ [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;}
+    set placed {}
+    foreach {match name layer x0 y0 x1 y1 x y orient} [regexp -all -inline -- $pattern $text] {
+        if {$name ni $names} {
+            continue
+        }
+        if {$orient ne "N"} {
+            error "pin $name of $def_file has orientation $orient"
+        }
+        set centre_x [expr {($x + ($x0 + $x1) / 2.0) / $::dbu}]
+        set centre_y [expr {($y + ($y0 + $y1) / 2.0) / $::dbu}]
+        set width    [expr {double($x1 - $x0) / $::dbu}]
+        set height   [expr {double($y1 - $y0) / $::dbu}]
+        place_pin -pin_name $name -layer $layer -location [list $centre_x $centre_y] -pin_size [list $width $height]
+        lappend placed $name
+    }
+    foreach name $names {
+        if {$name ni $placed} {
+            error "$def_file does not place pin $name"
+        }
+    }
+    return [llength $placed]
+}
+
+if {[info exists ::env(LAYOUT_PIN_DEF)]} {
+    set placed [place_pins_as $::env(LAYOUT_PIN_DEF) [concat $ring_input_pins $ring_output_pins $scan_pins]]
+    puts "floorplan: $placed die-edge pins placed as in $::env(LAYOUT_PIN_DEF)"
+} else {
+    set_io_pin_constraint -pin_names $ring_input_pins -region left:2-30
+    set_io_pin_constraint -pin_names $ring_output_pins -region bottom:2-14
+    set_io_pin_constraint -pin_names $scan_pins -region bottom:16-40
+    place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:*
+}
 
 save_stage 1_floorplan

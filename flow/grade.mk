@@ -25,12 +25,15 @@ GRADE_PERIOD_NS := 0.8138
 GRADE_SYNTH_VTS := RVT LVT
 GRADE_SYNTH_FLOP_VTS := RVT
 
-GRADE_MAKE = CORE_PERIOD_PS=$(GRADE_PERIOD_PS) LAYOUT_REPAIR_SLVT=0 \
+# The die-edge pins are placed as in release 1.0's floorplan, so the grade
+# needs that floorplan first.
+GRADE_MAKE = CORE_PERIOD_PS=$(GRADE_PERIOD_PS) LAYOUT_REPAIR_SLVT=0 LAYOUT_PIN_DEF=$(LAYOUT_FLOORPLAN) \
     $(MAKE) --no-print-directory GRADE_LEVEL=1 RELEASE_BUILD=$(BUILD) BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) \
     SYNTH_VTS='$(GRADE_SYNTH_VTS)' SYNTH_FLOP_VTS='$(GRADE_SYNTH_FLOP_VTS)' \
-    LAYOUT_RECOVER=grade_recover SIGNOFF_CONFIG=signoff/$(GRADE_NAME).toml
+    LAYOUT_RECOVER=grade_recover SIGNOFF_CONFIG=signoff/$(GRADE_NAME).toml \
+    XSTATE_ARGS=+period_ns=$(GRADE_PERIOD_NS)
 
-.PHONY: grade-design grade-signoff grade-own-checks grade-function grade-early
+.PHONY: grade-design grade-signoff grade-own-checks grade-function grade-early grade-bench
 
 # Design file: the ECO's, with clk at the grade's period
 
@@ -43,25 +46,72 @@ $(GRADE_DESIGN): $(GRADE_DIR)/design.sha256
 
 grade-design: $(GRADE_DESIGN)
 
+# What every run of the grade starts from
+GRADE_START := $(GRADE_DESIGN) $(LAYOUT_FLOORPLAN)
+
 # Any stage of the top Makefile, run for the grade: make grade-place,
 # grade-final, grade-equiv, grade-layout-reports and so on
-grade-%: $(GRADE_DESIGN) FORCE
+grade-%: $(GRADE_START) FORCE
 	$(GRADE_MAKE) $*
 
+# Read-only timing of release 1.1's routed block at the grade's period,
+# with Vt swaps tried in the session (record grade_scratch_timing)
+GRADE_SCRATCH_DIR := $(GRADE_DIR)/scratch_timing
+
+.PHONY: grade-scratch-timing
+grade-scratch-timing: $(ECO_FINAL_DEF)
+	mkdir -p $(GRADE_SCRATCH_DIR)
+	LAYOUT_RESULTS=$(ECO_LAYOUT_DIR) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SCRATCH_DIR=$(GRADE_SCRATCH_DIR) \
+	    $(PNR) -exit flow/grade_scratch_timing.tcl > $(GRADE_SCRATCH_DIR)/grade_scratch_timing.log 2>&1 \
+	    || { tail -n 30 $(GRADE_SCRATCH_DIR)/grade_scratch_timing.log; exit 1; }
+	cat $(GRADE_SCRATCH_DIR)/steps.txt
+
+# The bench at the grade's clocks, outside sign-off
+grade-bench: $(GRADE_DESIGN)
+	BENCH_DESIGN=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_DIR)/tb BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) bash tb/run.sh
+
+# The project's own checks on the grade's final block, the four-state
+# reset at the grade's clock
+grade-own-checks: $(GRADE_START)
+	$(GRADE_MAKE) own-checks
+
+# Hand-off views of the grade, with its LEF held to release 1.1's. make
+# handoff builds both releases' views.
+.PHONY: grade-handoff
+grade-handoff: $(GRADE_START) $(HANDOFF_LEF)
+	$(GRADE_MAKE) handoff
+
+handoff: grade-handoff
+
 # Constraints and taps on the grade's placed DEF
-grade-early: $(GRADE_DESIGN)
+grade-early: $(GRADE_START)
 	$(GRADE_MAKE) place
 	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) -D build=$(GRADE_DIR) \
 	    --early $(GRADE_DIR)/layout/6_detail_place.def --out $(BUILD)/signoff/early_1229mhz
 
-# The function checks of sign-off on the grade's design file, the bench at
-# the grade's clocks among them
-grade-function: $(GRADE_DESIGN)
+# The function checks of sign-off at the grade's clocks, with coverage and
+# mutants of the patched RTL. The goals include the die area, which the
+# placement check measures, so the placed DEF is judged as well.
+grade-function: $(GRADE_START)
+	$(GRADE_MAKE) place
 	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) -D build=$(GRADE_DIR) \
-	    --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_1229mhz
+	    -D def_file=layout/6_detail_place.def --only lock,design,bench,coverage,mutants,placement,goals \
+	    --out $(BUILD)/signoff/function_1229mhz
+
+# Vt mix and SS leakage of the closed block and after each recovery pass
+GRADE_RECOVERY_NETLISTS := 9_closed 9_recover_rvt 9_recover
+
+.PHONY: grade-vt-passes
+grade-vt-passes: $(GRADE_START)
+	$(GRADE_MAKE) recover
+	for netlist in $(GRADE_RECOVERY_NETLISTS); do \
+	    $(VT_CHECK) $(GRADE_DIR)/layout/$$netlist.v > $(GRADE_DIR)/layout/reports/vt_$$netlist.txt \
+	        || { cat $(GRADE_DIR)/layout/reports/vt_$$netlist.txt; exit 1; }; \
+	    echo "$$netlist: $$(tail -n 1 $(GRADE_DIR)/layout/reports/vt_$$netlist.txt)"; \
+	done
 
 # Sign-off of the grade's final block
-grade-signoff: $(GRADE_DESIGN)
+grade-signoff: $(GRADE_START)
 	$(GRADE_MAKE) final layout-reports
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_DIR) -j $(SIGNOFF_CORES) \
 	    --out $(BUILD)/signoff/grade_1229mhz $(SIGNOFF_ARGS)

@@ -187,6 +187,26 @@ proc undo_on_failing_paths {margin swaps_var} {
     return $undone
 }
 
+# Where no swap lies on a failing path or beside it, the swaps in the
+# fan-in cones of the failing endpoints are taken back.
+proc undo_in_fanin {margin swaps_var} {
+    upvar $swaps_var swaps
+    set undone 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set endpoint [[lindex [$path points] end] pin]
+        foreach cell [get_fanin -to $endpoint -flat -only_cells] {
+            set name [get_full_name $cell]
+            if {[dict exists $swaps $name]} {
+                set inst [$::block findInst $name]
+                $inst swapMaster [dict get $swaps $name]
+                dict unset swaps $name
+                incr undone
+            }
+        }
+    }
+    return $undone
+}
+
 proc settle_setup {title swaps_var} {
     upvar $swaps_var swaps
     for {set round 0} {$round < 10} {incr round} {
@@ -195,9 +215,13 @@ proc settle_setup {title swaps_var} {
             return
         }
         set undone [undo_on_failing_paths $::setup_margin swaps]
+        if {$undone == 0} {
+            set undone [undo_in_fanin $::setup_margin swaps]
+        }
         puts "recovery, $title: worst setup [format %.1f $worst] ps, $undone swaps taken back"
         if {$undone == 0} {
-            error "setup misses the margin on paths without a swap of $title"
+            report_checks -path_delay max -group_path_count 10 -digits 1 > $::reports/recover_setup_failed.rpt
+            error "setup misses the margin on paths without a swap of $title, see $::reports/recover_setup_failed.rpt"
         }
     }
     error "setup still misses the margin after ten rounds of $title"

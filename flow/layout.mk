@@ -66,8 +66,9 @@ endef
 
 # The netlist is a prerequisite, so that synthesis has written it before
 # its digest is taken.
+# LAYOUT_PIN_DEF, where a grade gives it, is the floorplan whose pins it keeps
 $(LAYOUT_DIR)/floorplan.sha256: $(LAYOUT_NETLIST) FORCE
-	$(call layout_digest,$(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl $(LAYOUT_COMMON) \
+	$(call layout_digest,$(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_PIN_DEF) \
 	    $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl)
 
 $(LAYOUT_DIR)/pdn.sha256: $(LAYOUT_DIR)/floorplan.sha256 FORCE

@@ -4,13 +4,15 @@
 include = "signoff/babbitt_dpd_1229mhz.limits.toml"
 design = "$build/design.json"
 
-# The grade's own build folder
+# The grade's own build folder. A partial run on the placement alone
+# gives -D def_file=layout/6_detail_place.def.
 [vars]
 build = "build/grade_1229mhz"
+def_file = "final/babbitt_dpd.def"
 
 [files]
 synth = "$build/synth/babbitt_dpd.v"
-def = "$build/final/babbitt_dpd.def"
+def = "$build/$def_file"
 gds = "$build/final/babbitt_dpd.gds"
 
 # Modes, with the grade's core period for the shared constraints
