@@ -1199,7 +1199,10 @@ Layout of the grade
 
 The floorplan, the macro placement, the pins, the power grid and the
 structure of the clock trees are release 1.0's, because the footprint must
-not change. Placement, the clock trees, the scan chains, the routing and
+not change. The notch pins are set by the same script, and the die-edge
+pins are set where release 1.0's floorplan has them (LAYOUT_PIN_DEF),
+because the pin placer picks their tracks by the netlist and would move
+them for the grade's. Placement, the clock trees, the scan chains, the routing and
 the recovery are built again at the grade's period. Faster cells take hold
 margin at FF, so the hold buffers are reported against release 1.0's
 1,568. The IR drop is analysed again with the grade's workload activity.

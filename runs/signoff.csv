@@ -13,6 +13,20 @@ babbitt_dpd,setup_slack_ns,0.008448
 babbitt_dpd,synth_cells,43660
 babbitt_dpd,timed_endpoints,36611
 babbitt_dpd,wire_length_um,245723
+babbitt_dpd_1229mhz,bench_update_cycles,32587
+babbitt_dpd_1229mhz,cell_area_um2,7793.26
+babbitt_dpd_1229mhz,core_area_um2,30350
+babbitt_dpd_1229mhz,die_area_um2,31164
+babbitt_dpd_1229mhz,excepted_endpoints,2450
+babbitt_dpd_1229mhz,exceptions,16
+babbitt_dpd_1229mhz,hold_slack_ns,0.007986
+babbitt_dpd_1229mhz,max_delays_ns,0.8138
+babbitt_dpd_1229mhz,period_ns,0.8138
+babbitt_dpd_1229mhz,power_mw,66.0014
+babbitt_dpd_1229mhz,setup_slack_ns,0.002765
+babbitt_dpd_1229mhz,synth_cells,46347
+babbitt_dpd_1229mhz,timed_endpoints,37138
+babbitt_dpd_1229mhz,wire_length_um,253144
 babbitt_dpd_eco1,bench_update_cycles,32587
 babbitt_dpd_eco1,cell_area_um2,7578.2
 babbitt_dpd_eco1,core_area_um2,30350
