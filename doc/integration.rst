@@ -10,7 +10,7 @@ controller in a loop by an 8-bit register ring. The ports and registers are
 given in the Babbitt-DPD interface description and the arithmetic in the
 Babbitt-DPD specification. Every figure below is measured on the
 signed-off block of release 1.1 and names its run record in runs/, unless
-it names release 1.0.
+it names release 1.0 or stands in the section on release 2.0.
 
 Release 1.1
 ===========
@@ -25,6 +25,83 @@ netlist, SPEF and SDC are new, from the ECO's database, and the scan
 chains are longer (section Clocks). A chip integrated with release 1.0's
 views swaps in release 1.1's files and needs no other change. Software
 tells the versions apart by the version field of ID.
+
+
+Release 2.0, the 1228.8 MHz grade
+=================================
+
+Release 2.0 is release 1.1's RTL laid out afresh for a ``clk`` of
+1228.8 MHz (period 813.8 ps), so that the chip can clock the engine from
+its converter clock. It has release 1.1's function and register map, and
+its hand-off LEF equals release 1.1's in the outline, the OVERLAP polygon,
+every pin with its shape and position, the order of the signal pins and
+the obstructions on M1 to M9. The grade places no SLVT cell, so the
+implant-layer obstructions are the same too (no SLVTN or SLVTP). A build
+that placed SLVT cells would add obstructions on those two layers and
+nothing else. The figures in this section come from the grade's sign-off
+run (run records release_2_0 and grade_closure).
+
+A chip moving from release 1.1 to the grade swaps in all the views and
+then takes care of the items below.
+
+======================== ================================================= ==============================
+Item                     Release 2.0                                       Release 1.1
+======================== ================================================= ==============================
+``clk``                  1228.8 MHz (813.8 ps)                             1.0 GHz
+timing views             new SS and FF Liberty, netlist, SPEF, SDC         -
+power, TT workload       66.0 mW, of it 44.7 mW in the RAMs (estimate)     58.1 mW
+static drop, VDD         1.39% (9.7 mV) from the M9 pins (estimate)        1.25% (8.8 mV)
+chip grid's share        under 1.61% (11.3 mV) from bumps to M9            under 1.75% (12.2 mV)
+SS leakage, cells        203.3 uW (RVT 86.3%, LVT 13.7%, no SLVT)          147.8 uW
+clk mean arrival         254 ps at SS, 136 ps at FF                        259 ps, 139 ps
+ring_clk mean arrival    131 ps at SS, 71 ps at FF                         129 ps, 70 ps
+port registers           within 9.6 ps of the mean arrival                 7.6 ps
+scan chains 0 to 7       1,060 flops, chains 3 and 7 1,061                 1,052 to 1,096
+scan chain 8             552 flops on ring_clk                             552
+crossing, reset bounds   813.8 ps                                          1000 ps
+core reset minimum       32 clk cycles, 26.0 ns                            32 ns
+update time              32,587 cycles, 26.5 us                            32.6 us
+======================== ================================================= ==============================
+
+The register fields that count clk cycles keep their meaning in cycles,
+so firmware scales them by 1.2288 to keep the same time. SETTLE must
+still cover the loop delay in clk cycles, and a loop delay of 300 ns is
+369 cycles at the grade against 300 at 1.0 GHz. CAP_TIMEOUT scales the
+same way. SETTLE's 65,535 cycles reach 53.3 us at the grade. For example,
+the reset value of 1,024 cycles is 1,024 ns at 1.0 GHz and 833 ns at the
+grade.
+
+ID reads 0xBD0200LL in both, so software cannot tell the grade from
+release 1.1 by its registers. The chip must know which views it carries,
+and firmware that scales SETTLE and CAP_TIMEOUT takes the grade from the
+chip's own configuration.
+
+The port budgets in ps are those of release 1.0, so the part of the
+period left inside the block is shorter. The ring budgets do not change,
+because ``ring_clk`` stays at 200 MHz.
+
+=============================================== ============= =========== =============
+Ports                                           Clock         Outside     Inside
+=============================================== ============= =========== =============
+``cap_data``, ``cap_valid``, ``cap_start``      clk           400 ps in   383.8 ps
+``coef_valid``, ``coef_data``, ``coef_branch``, clk           450 ps out  333.8 ps
+``coef_index``
+``coef_ready``                                  clk           450 ps in   333.8 ps
+=============================================== ============= =========== =============
+
+The bounds of the two clock crossings and of both reset inputs are one
+period of the grade's ``clk``, 813.8 ps, in both modes, and a chip that
+times the block flat applies them so (section Hand-off views). The drop
+and the power rest on the RAMs' typical-only views, which the grade uses
+as release 1.1 does, and on the RAM power of the specification (24 mW),
+so both are estimates. Of the 7.9 mW that the grade adds, the RAMs take
+3.7 mW, because their Liberty power scales with the clock, and the
+standard cells 4.2 mW.
+
+``make handoff`` writes the grade's views to
+``build/grade_1229mhz/handoff/``, with the same files and checks as
+release 1.1's, from the grade's final database. Its LEF comparison with
+release 1.1's is also shown to fail on a copy with ``coef_valid`` moved.
 
 
 Clocks

@@ -258,6 +258,71 @@ stage gives no such figure.
      - 12,246
      - release bars again after the wiring trace moved: SIGNOFF PASS on
        both levels (29 and 30, lock included), same final digests
+   * - grade_scratch_timing
+     - bdc5f8c
+     - release 1.1's routed block timed at 813.8 ps (read-only)
+     - -181.2
+     - -225,573
+     - +8.9
+     - -
+     - -
+     - -
+     - LVT then SLVT on the failing cones reach 0.0 ps with 7,969 SLVT
+       cells and 823.9 uW; faster lane flops alone gain 0.1 ps
+   * - grade_closure
+     - bdc5f8c
+     - grade, synthesis at 813.8 ps, SLVT in repair, placer's pins
+     - +16.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,451
+     - detailed route, extracted; 2,954 SLVT cells at global route for no
+       gain there; not taken
+   * - grade_closure
+     - bdc5f8c
+     - grade, RVT and LVT repair, placer's pins, final
+     - +5.2
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 12,493
+     - sign-off: every check but record passes; LEF differs from release
+       1.1's in 25 die-edge pins, so dropped
+   * - grade_closure
+     - 657ec93
+     - grade, RVT and LVT repair, release 1.0's pins, final
+     - +2.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 12,461
+     - sign-off: SIGNOFF PASS babbitt_dpd_1229mhz (28), recorded; flow
+       read +5.0 / +8.8; hand-off LEF equals release 1.1's
+   * - grade_bench
+     - bdc5f8c
+     - bench and own gate-level checks at 0.8138 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11 of 11 bench runs, 32,587 cycles (26.5 us); four-state and scan
+       checks pass on release 1.1's netlist as a stand-in
+   * - ci_grade
+     - 657ec93
+     - CI, grade placed
+     - -0.7 (ideal)
+     - -0.7
+     - +31.3
+     - -
+     - -
+     - 12,208
+     - 15 of 15 steps in 21 minutes
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the

@@ -58,6 +58,13 @@ Global route kept +13.9 ps, and the detailed route read +18.8 ps on the
 extraction. Design area 12,208 um2 at placement and 12,461 um2 final,
 41% of the core rectangle.
 
+.. image:: ../doc/layout_routed_1229mhz.png
+   :width: 400
+
+The grade's routed block after recovery (``make grade-picture-routed``):
+the floorplan, macros and pins of release 1.0, with the cells placed
+afresh.
+
 Means judged and not taken
 --------------------------
 
