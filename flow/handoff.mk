@@ -64,7 +64,7 @@ handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HAN
 	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_LEF)
 	$(MAKE) --no-print-directory handoff-lef-same handoff-lef-check-fails handoff-sdc-check-fails handoff-lef-same-fails
 	tail -n 1 $(HANDOFF_VT_MIX)
-	@ls -l $^
+	@ls -l $(filter $(HANDOFF_DIR)/%,$^)
 
 # A handoff session: script, log name, environment. It fails on a
 # constraint that matches nothing, as the layout stages do.
