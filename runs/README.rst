@@ -323,6 +323,20 @@ stage gives no such figure.
      - -
      - 12,208
      - 15 of 15 steps in 21 minutes
+   * - release_2_0
+     - 7aab4b6, 45ca021
+     - grade, sign-off
+     - +2.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 12,461
+     - release: SIGNOFF PASS on babbitt_dpd (29), babbitt_dpd_eco1 (30)
+       and babbitt_dpd_1229mhz (29), nothing open, lock compared; own
+       checks pass on the three blocks; both releases' digests equal;
+       hand-off views of the grade built and checked; DRC draws seed 2
+       and 3 pass
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the

@@ -168,15 +168,17 @@ Failing inputs
 Both changed checks were seen to fail on their broken copies of the same
 netlist, with the new settings:
 
-======================================== =================================================================
-Target                                   Check output
-======================================== =================================================================
-check-xstate-fails,                      ``check-xstate: FAIL, 116 faults (clk 0.8138 ns, ring_clk 5.0000
-``XSTATE_ARGS=+period_ns=0.8138``        ns, rst_n 26.048 ns)``, ``ring_out_valid is unknown``
-check-xstate-fails, default              ``check-xstate: FAIL, 123 faults (clk 1.0000 ns, ...)``
-check-scan-fails                         ``FAIL chain 5 on clk: traced 1052 flops non-inverting,
-                                         simulation shows no delay that repeats scan_in``
-======================================== =================================================================
+================================== =============================================================
+Target                             Check output
+================================== =============================================================
+check-xstate-fails at 0.8138 ns    check-xstate: FAIL, 116 faults (clk 0.8138 ns, ring_clk
+                                   5.0000 ns, rst_n 26.048 ns), ring_out_valid is unknown
+check-xstate-fails, default        check-xstate: FAIL, 123 faults (clk 1.0000 ns, ...)
+check-scan-fails                   FAIL chain 5 on clk: traced 1052 flops non-inverting,
+                                   simulation shows no delay that repeats scan_in
+================================== =============================================================
+
+The first row ran with ``XSTATE_ARGS=+period_ns=0.8138``.
 
 The new branch for a bench that prints no clocks was tried on the ECO
 level's earlier simulation logs, which have no such line. Both checks'
