@@ -55,7 +55,9 @@ required. The clock tree stage's repair took the one failing endpoint and
 the port paths (the -135.6 ps before repair is ``coef_ready`` into the
 coefficient queue, whose budget fell from 520 to 334 ps) to +19.9 ps.
 Global route kept +13.9 ps, and the detailed route read +18.8 ps on the
-extraction. Design area 12,208 um2 at placement and 12,461 um2 final,
+extraction. Hold repair left 1,754 hold buffers in the final block
+(``make grade-layout-reports``), against release 1.0's 1,568: 8 on scan
+links, 409 on flop data, 185 on RAM inputs and 1,152 in other logic. Design area 12,208 um2 at placement and 12,461 um2 final,
 41% of the core rectangle.
 
 .. image:: ../doc/layout_routed_1229mhz.png
