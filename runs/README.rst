@@ -322,7 +322,7 @@ stage gives no such figure.
      - -
      - -
      - 12,208
-     - 15 of 15 steps in 21 minutes
+     - 15 of 15 steps in 21 minutes; again on d7a5c4d in 18 minutes
    * - release_2_0
      - 7aab4b6, 45ca021
      - grade, sign-off

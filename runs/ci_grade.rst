@@ -8,7 +8,10 @@ All fifteen steps passed in 21 minutes 0 seconds::
     ci: 15 passed, 0 failed
 
 The machine ran the grade's sign-off on eight cores and the grade's own
-checks on four at the same time, so the time is an upper bound.
+checks on four at the same time, so the time is an upper bound. A second
+run, on commit d7a5c4d after the release, which adds only the hand-off
+recipe's listing line and records, had the machine to itself and passed
+all fifteen steps in 18 minutes 15 seconds.
 
 The layout through placement, equivalence and the placed checks moved to
 the grade, the design under work. Releases 1.0 and 1.1 keep their lock,
