@@ -21,8 +21,14 @@ ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/$(TOP).v
 ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_REPORTS := $(ECO_LAYOUT_DIR)/reports
 
-# Every file that the patch may touch is copied, so the copy is whole
-ECO_BASE_SOURCES := design.json $(sort $(shell find rtl tb tests -type f))
+# The copy takes what the design file names (RTL, bench and the bench's
+# cases), the RAM models and the unit benches with their models, and its
+# stamp covers exactly that list, so a new file elsewhere under rtl, tb or
+# tests leaves the copy alone. A new copy is made beside the old one and
+# moved into place, so that a run reading the old one loses it only for
+# the moment of the move.
+ECO_BASE_SOURCES := design.json $(shell python3 scripts/eco_design.py --sources design.json) \
+    $(sort $(shell find rtl/macros tb/unit tb/models -type f))
 
 .PHONY: eco eco-sources eco-synth eco-plan eco-final eco-reports eco-start-check eco-start-check-fails
 .PHONY: own-checks-eco1 eco-frozen-check eco-frozen-check-fails
@@ -33,10 +39,12 @@ $(ECO_DIR)/sources.sha256: FORCE
 	$(call content_stamp,$(ECO_PATCH) $(ECO_BASE_SOURCES) scripts/eco_design.py,eco sources)
 
 $(ECO_DESIGN): $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_SOURCE_DIR).new
+	mkdir -p $(ECO_SOURCE_DIR).new
+	cp --parents $(ECO_BASE_SOURCES) $(ECO_SOURCE_DIR).new/
+	patch -p1 -s -d $(ECO_SOURCE_DIR).new --no-backup-if-mismatch < $(ECO_PATCH)
 	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp --parents $(ECO_BASE_SOURCES) $(ECO_SOURCE_DIR)/
-	patch -p1 -s -d $(ECO_SOURCE_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
+	mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR)
 	python3 scripts/eco_design.py $(ECO_SOURCE_DIR) > $@.new
 	mv $@.new $@
 

@@ -11,10 +11,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", help="folder of the patched sources, or with --list the design file")
     parser.add_argument("--list", action="store_true", help="print the RTL files of a written design file")
+    parser.add_argument("--sources", action="store_true",
+                        help="print every file that a design file names: RTL, bench and the bench's data")
     arguments = parser.parse_args()
     if arguments.list:
         design = json.loads(Path(arguments.source).read_text())
         print(" ".join(design["files"]))
+        return 0
+    if arguments.sources:
+        design = json.loads(Path(arguments.source).read_text())
+        bench = design["bench"]
+        named = design["files"] + design["inc"] + bench["files"] + bench["inc"] + bench["data"]
+        found = set()
+        for name in named:
+            path = Path(name)
+            if path.is_dir():
+                found.update(str(item) for item in path.rglob("*") if item.is_file())
+            elif path.is_file():
+                found.add(name)
+            else:
+                print("eco design: %s names %s, which is not there" % (arguments.source, name), file=sys.stderr)
+                return 1
+        print(" ".join(sorted(found)))
         return 0
     folder = Path(arguments.source)
     design = json.loads((folder / "design.json").read_text())
