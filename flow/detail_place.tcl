@@ -3,6 +3,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_scan_stitch
 
+# Spare cells of a new base layout, placed FIXED before the others are
+# legalized around them
+if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES) eq "1"} {
+    source [file join $flow_dir spares.tcl]
+}
+
 # The timing-driven placement buffers scan_en, and this cap holds the
 # port's own net to 24 loads
 set_max_fanout 24 [get_ports scan_en]

@@ -40,8 +40,8 @@ LAYOUT_CORNER_LIBS := $(subst _SS_,_FF_,$(filter %_SS_nldm_211120.lib.gz %_SS_nl
 # Stage digests
 
 # Settings that reach the stages through the environment (the speed
-# grade's) are part of every digest.
-LAYOUT_ENV_KEY = $(CORE_PERIOD_PS) $(LAYOUT_REPAIR_SLVT) $(LAYOUT_FAST_FLOPS)
+# grade's, and release 1.2's spare cells) are part of every digest.
+LAYOUT_ENV_KEY = $(CORE_PERIOD_PS) $(LAYOUT_REPAIR_SLVT) $(LAYOUT_FAST_FLOPS)$(if $(LAYOUT_SPARES), $(LAYOUT_SPARES))
 
 define layout_digest
 	@mkdir -p $(@D)
@@ -84,7 +84,7 @@ $(LAYOUT_DIR)/scan_stitch.sha256: $(LAYOUT_DIR)/global_place.sha256 FORCE
 	$(call layout_digest,$< flow/scan_stitch.tcl $(LAYOUT_COMMON))
 
 $(LAYOUT_DIR)/detail_place.sha256: $(LAYOUT_DIR)/scan_stitch.sha256 FORCE
-	$(call layout_digest,$< flow/detail_place.tcl flow/shift_report.tcl $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON))
+	$(call layout_digest,$< flow/detail_place.tcl flow/spares.tcl flow/shift_report.tcl $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON))
 
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/detail_place.sha256 FORCE
 	$(call layout_digest,$< flow/cts.tcl flow/scan_restitch.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
@@ -233,7 +233,8 @@ $(LAYOUT_ROUTED_PICTURE): $(LAYOUT_DIR)/final.sha256 flow/picture.tcl | $(LAYOUT
 # moved off its edge, and passes only if the check fails on that pin.
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --outline flow/outline.tcl \
-    --start-def $(LAYOUT_DIR)/3_scan_swap.def $(addprefix --lef ,$(LAYOUT_LEFS))
+    --start-def $(LAYOUT_DIR)/3_scan_swap.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+    $(if $(filter 1,$(LAYOUT_SPARES)),--spares 'spare_*')
 
 floorplan-check: $(LAYOUT_PLACED_DEF)
 	$(FLOORPLAN_CHECK) --def $(LAYOUT_PLACED_DEF)

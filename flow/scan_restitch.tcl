@@ -26,8 +26,10 @@ namespace eval scan_restitch {
 }
 
 
+# Spare flops (spare_*, from flow/spares.tcl) hang on the tree but join no
+# chain: their scan inputs stay on the group's tie-low net.
 proc scan_restitch::is_scan_flop {inst} {
-    return [string match SDFH* [[$inst getMaster] getName]]
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 proc scan_restitch::centre {inst} {

@@ -2,6 +2,7 @@
 """Hold a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -462,7 +463,17 @@ def synchronizer_group(name):
     return name[:match.end()] if match else None
 
 
-def check_scan(check, layout, directions, spread_pct):
+def idle_spare(netlist, name):
+    """A spare flop is idle while D, SI and SE come from tie cells and QN drives nothing."""
+    for pin in ("D", "SI", "SE"):
+        source = netlist.driver.get(netlist.net_of.get((name, pin)))
+        if source is None or not re.match(r"^TIE(LO|HI)", netlist.masters[source[0]]):
+            return False
+    output = netlist.net_of.get((name, "QN"))
+    return output is None or not netlist.loads.get(output)
+
+
+def check_scan(check, layout, directions, spread_pct, spare_pattern=None):
     netlist = Netlist(layout, directions)
 
     scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDFH")}
@@ -511,6 +522,10 @@ def check_scan(check, layout, directions, spread_pct):
         check.report("chain %d on %s: %d flops" % (chain, clock, len(members)))
 
     missing = scan_flops - chained
+    if spare_pattern is not None:
+        spares = {name for name in missing if fnmatch.fnmatchcase(name, spare_pattern) and idle_spare(netlist, name)}
+        missing -= spares
+        check.report("left out: %d spare flops %s, idle and on no chain" % (len(spares), spare_pattern))
     check.expect(not missing, "%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[:3]))
     core_lengths = [lengths[chain] for chain, clock in SCAN_CHAINS.items() if clock == "clk"]
     check.expect(max(core_lengths) - min(core_lengths) <= 1 + max(core_lengths) * spread_pct // 100,
@@ -559,6 +574,8 @@ def main():
     parser.add_argument("--verdict", default="floorplan check", help="name on the last line")
     parser.add_argument("--chain-spread-pct", type=int, default=2,
                         help="longest clk chain less the shortest, at most one flop and this share of the longest")
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="name pattern (glob) of spare flops, which may stay off the chains while idle")
     arguments = parser.parse_args()
 
     check = Checker()
@@ -575,7 +592,7 @@ def main():
         print("macros")
         check_macros(check, layout, outline, sizes)
         print("scan chains")
-        check_scan(check, layout, directions, arguments.chain_spread_pct)
+        check_scan(check, layout, directions, arguments.chain_spread_pct, arguments.spares)
         print("routing layers")
         check_layers(check, layout, outline, lef_vias, arguments.routed)
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:

@@ -58,12 +58,19 @@ endef
 # The chains are traced in the netlist first, for their lengths and the
 # inversion of each (SDFH has QN only). The shift run then has to show
 # each scan_in at its scan_out with exactly that delay and polarity.
+#
+# A layout with spare cells (LAYOUT_SPARES=1) has spare flops that stand
+# on no chain. The trace leaves out those that match SCAN_SPARES and are
+# idle (D, SI and SE tied, QN open), and names their count. Every other
+# scan flop must still be on a chain.
+
+SCAN_SPARES ?= $(if $(filter 1,$(LAYOUT_SPARES)),spare_*)
 
 check-scan: $(CHECK_MODELS)
 	$(call need_file,$(FINAL_NETLIST),check-scan)
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py trace $(FINAL_NETLIST) $(addprefix --lef ,$(CHECK_LEFS)) \
-	    --out $(SCAN_DIR)/chains.json > $(SCAN_DIR)/trace.log; \
+	    $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') --out $(SCAN_DIR)/chains.json > $(SCAN_DIR)/trace.log; \
 	    status=$$?; cat $(SCAN_DIR)/trace.log; \
 	    if [ $$status -ne 0 ]; then echo "check-scan: FAIL, the chains could not be traced"; exit 1; fi
 	$(call sim_list,$(FINAL_NETLIST),$(SCAN_DIR),tb/gate/scan_shift_tb.sv)
@@ -73,14 +80,33 @@ check-scan: $(CHECK_MODELS)
 	@grep '^SCAN clocks' $(SCAN_DIR)/sim.log || { echo "check-scan: FAIL, the bench printed no clocks"; exit 1; }
 	python3 scripts/scan_chains.py judge $(SCAN_DIR)/chains.json $(SCAN_DIR)/sim.log
 
+# The second and third cases take one functional flop off its chain, the
+# third also under a spare's name, and run with the spare pattern given,
+# so that neither can pass as a spare.
+SCAN_UNCHAINED = $(CHECKS_DIR)/scan_unchained
+SCAN_UNCHAINED_SPARE = $(CHECKS_DIR)/scan_unchained_spare
+
 check-scan-fails: $(CHECK_MODELS)
 	$(call need_file,$(FINAL_NETLIST),check-scan-fails)
-	mkdir -p $(CHECKS_DIR)/scan_fails
+	mkdir -p $(CHECKS_DIR)/scan_fails $(SCAN_UNCHAINED) $(SCAN_UNCHAINED_SPARE)
 	python3 tests/cases/checks/scan_enable_cut.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan_fails/netlist.v
 	$(MAKE) --no-print-directory check-scan FINAL_NETLIST=$(CHECKS_DIR)/scan_fails/netlist.v \
 	    SCAN_DIR=$(CHECKS_DIR)/scan_fails > $(CHECKS_DIR)/scan_fails/check.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|SCAN clocks|check-scan)' $(CHECKS_DIR)/scan_fails/check.log; \
 	    test $$status -ne 0 && grep -qE '^FAIL chain [0-9]+ on \S+: traced' $(CHECKS_DIR)/scan_fails/check.log
+	python3 tests/cases/checks/scan_flop_unchained.py $(FINAL_NETLIST) $(SCAN_UNCHAINED)/netlist.v \
+	    $(addprefix --lef ,$(CHECK_LEFS))
+	$(MAKE) --no-print-directory check-scan FINAL_NETLIST=$(SCAN_UNCHAINED)/netlist.v \
+	    SCAN_DIR=$(SCAN_UNCHAINED) SCAN_SPARES='spare_*' > $(SCAN_UNCHAINED)/check.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|check-scan)' $(SCAN_UNCHAINED)/check.log; \
+	    test $$status -ne 0 && grep -qE '^FAIL 1 scan flops are on no chain' $(SCAN_UNCHAINED)/check.log
+	python3 tests/cases/checks/scan_flop_unchained.py $(FINAL_NETLIST) $(SCAN_UNCHAINED_SPARE)/netlist.v \
+	    $(addprefix --lef ,$(CHECK_LEFS)) --rename spare_unchained_sdfh_0
+	$(MAKE) --no-print-directory check-scan FINAL_NETLIST=$(SCAN_UNCHAINED_SPARE)/netlist.v \
+	    SCAN_DIR=$(SCAN_UNCHAINED_SPARE) SCAN_SPARES='spare_*' > $(SCAN_UNCHAINED_SPARE)/check.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|check-scan)' $(SCAN_UNCHAINED_SPARE)/check.log; \
+	    test $$status -ne 0 && grep -qE '^FAIL spare_unchained_sdfh_0 matches the spare pattern .* but is in use' \
+	        $(SCAN_UNCHAINED_SPARE)/check.log
 
 # Four-state reset
 #
@@ -132,7 +158,8 @@ check-vt-fails:
 # Floorplan targets on the final layout
 
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --outline flow/outline.tcl --start-def $(FINAL_START_DEF) \
-    $(addprefix --lef ,$(CHECK_LEFS)) --verdict check-layout $(LAYOUT_CHECK_ARGS)
+    $(addprefix --lef ,$(CHECK_LEFS)) --verdict check-layout $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') \
+    $(LAYOUT_CHECK_ARGS)
 
 check-layout:
 	$(call need_file,$(FINAL_DEF),check-layout)

@@ -2,6 +2,7 @@
 """Scan chains of a flat netlist, and the verdict on a shift simulation of them."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -10,11 +11,12 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_floorplan import read_lef_pins  # noqa: E402
-from gate_netlist import INVERTER, Netlist, NetlistError  # noqa: E402
+from gate_netlist import CONSTANT, INVERTER, Netlist, NetlistError  # noqa: E402
 
 CHAIN_CLOCKS = {**{chain: "clk" for chain in range(8)}, 8: "ring_clk"}
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
+TIE = re.compile(r"^TIE(LO|HI)")
 
 # Every shifted bit must be seen this many cycles after the chain is full
 MARGIN = 128
@@ -45,8 +47,26 @@ def successors(netlist, net):
     return found
 
 
-def trace(netlist):
+def idle_spare(netlist, name):
+    """Why a spare flop is in use, or None when D, SI and SE are tied and QN drives nothing."""
+    for pin in ("D", "SI", "SE"):
+        net = netlist.pin_net(name, pin)
+        if net is None:
+            return "%s is open" % pin
+        if CONSTANT.match(net):
+            continue
+        source, _ = netlist.driver.get(net, (None, None))
+        if source in (None, "PORT", "ASSIGN") or not TIE.match(netlist.cell(source)):
+            return "%s is driven from %s" % (pin, source)
+    output = netlist.pin_net(name, "QN")
+    if output is not None and netlist.loads.get(output):
+        return "QN drives %d pins, such as %s" % (len(netlist.loads[output]), netlist.loads[output][0][0])
+    return None
+
+
+def trace(netlist, spare_pattern=None):
     errors = []
+    notes = []
     chains = {}
     chained = set()
     scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)}
@@ -91,13 +111,26 @@ def trace(netlist):
                          "last": members[-1] if members else None}
 
     missing = scan_flops - chained
+    if spare_pattern is not None:
+        spares = []
+        for name in sorted(name for name in missing if fnmatch.fnmatchcase(name, spare_pattern)):
+            reason = idle_spare(netlist, name)
+            if reason is None:
+                spares.append(name)
+            else:
+                errors.append("%s matches the spare pattern %s and is on no chain, but is in use: %s"
+                              % (name, spare_pattern, reason))
+        missing -= set(spares)
+        missing -= {name for name in missing if fnmatch.fnmatchcase(name, spare_pattern)}
+        notes.append("left out: %d spare flops %s, on no chain with D, SI and SE tied and QN open%s"
+                     % (len(spares), spare_pattern, " (%s ... %s)" % (spares[0], spares[-1]) if spares else ""))
     if missing:
         errors.append("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[:3]))
     plain = [name for name, (cell, _) in netlist.instances.items()
              if FLOP.match(cell) and not SCAN_FLOP.match(cell) and not re.search(r"(^|[./])u_(rst_)?sync_", name)]
     if plain:
         errors.append("%d flops outside the synchronizers are not scan flops, such as %s" % (len(plain), plain[:3]))
-    return chains, errors
+    return chains, errors, notes
 
 
 def read_record(path):
@@ -183,6 +216,8 @@ def main():
     trace_command.add_argument("netlist")
     trace_command.add_argument("--lef", action="append", required=True, help="cell and macro LEF")
     trace_command.add_argument("--out", required=True, help="chains as JSON")
+    trace_command.add_argument("--spares", metavar="PATTERN",
+                               help="name pattern (glob) of spare flops, which may stay off the chains while idle")
     judge_command = commands.add_parser("judge", help="judge a shift simulation")
     judge_command.add_argument("chains", help="chains as JSON, from trace")
     judge_command.add_argument("record", help="the simulator's output")
@@ -195,9 +230,11 @@ def main():
         except (OSError, NetlistError) as error:
             print("FAIL the trace could not run:", error)
             return 2
-        chains, errors = trace(netlist)
+        chains, errors, notes = trace(netlist, arguments.spares)
         for error in errors:
             print("FAIL", error)
+        for note in notes:
+            print("    ", note)
         for chain, row in sorted(chains.items()):
             print("     chain %d on %s: %d flops, %d inverters on the links, %s" % (
                 chain, row["clock"], row["length"], row["link_inverters"],

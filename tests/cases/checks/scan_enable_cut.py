@@ -7,8 +7,10 @@ import sys
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 
-# The 500th scan flop of the file, well inside some chain
-flops = list(re.finditer(r"^\s*SDFH\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S))
+# The 500th scan flop of the file, well inside some chain. Spare flops
+# (spare_*) are on no chain and are passed over.
+flops = [flop for flop in re.finditer(r"^\s*SDFH\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S)
+         if not flop.group(1).startswith("spare_")]
 if len(flops) < 500:
     sys.exit("fewer than 500 scan flops in %s" % source)
 flop = flops[499]
