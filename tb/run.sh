@@ -11,6 +11,8 @@
 # BENCH_PERIOD_NS and BENCH_RING_PERIOD_NS set the clocks of every run
 # (1.0 and 4.99 ns), BENCH_DESIGN another design file and BENCH_BUILD the
 # build folder (build/tb), both relative to the repository root.
+# BENCH_EXTRA_FILES adds sources to the bench (a bound tracer, say), and
+# BENCH_PLUSARGS adds plusargs to every run, with {run} for its name.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -24,7 +26,7 @@ while [[ $# -gt 0 ]]; do
         --four-state) four_state=1; shift ;;
         --random-start) random_start=1; shift ;;
         --seed) seed=$2; shift 2 ;;
-        -h|--help) sed -n '2,13p' "$0"; exit 0 ;;
+        -h|--help) sed -n '2,15p' "$0"; exit 0 ;;
         *) runs+=("$1"); shift ;;
     esac
 done
@@ -56,6 +58,9 @@ with open(sys.argv[2], "w") as handle:
         handle.write(os.path.abspath(name) + "\n")
 PYTHON
 bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+if [[ -n ${BENCH_EXTRA_FILES:-} ]]; then
+    bench_files="$bench_files $BENCH_EXTRA_FILES"
+fi
 
 if [[ ${#runs[@]} -eq 0 ]]; then
     mapfile -t runs < <(python3 -c '
@@ -84,16 +89,18 @@ total_start=$(date +%s.%N)
 printf '%-14s %-6s %8s\n' run result seconds
 for run in "${runs[@]}"; do
     log="$build/logs/$run.log"
-    echo "+test=$run ${clocks[*]}" > "$log"
+    read -r -a extra_plusargs <<< "${BENCH_PLUSARGS:-}"
+    extra_plusargs=("${extra_plusargs[@]//\{run\}/$run}")
+    echo "+test=$run ${clocks[*]}${extra_plusargs[*]:+ ${extra_plusargs[*]}}" > "$log"
     start=$(date +%s.%N)
     if [[ $random_start -eq 1 ]]; then
         "$objects/bench" "+test=$run" "+verilator+rand+reset+2" "+verilator+seed+$seed" "${clocks[@]}" \
-            >> "$log" 2>&1 || true
+            "${extra_plusargs[@]}" >> "$log" 2>&1 || true
     elif [[ $four_state -eq 0 ]]; then
-        "$objects/bench" "+test=$run" "${clocks[@]}" >> "$log" 2>&1 || true
+        "$objects/bench" "+test=$run" "${clocks[@]}" "${extra_plusargs[@]}" >> "$log" 2>&1 || true
     else
         tools/unit_sim.sh "$build/design.f" "$bench_files" babbitt_dpd_tb "$seed" "+test=$run" "${clocks[@]}" \
-            >> "$log" 2>&1 || true
+            "${extra_plusargs[@]}" >> "$log" 2>&1 || true
     fi
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     # A run passes when BENCH PASS is the last line that the bench printed
