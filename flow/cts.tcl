@@ -21,6 +21,84 @@ set clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R {*}$clock_tree_options
 report_cts -out_file $results_dir/reports/cts.rpt
 
+# RAM clock gates
+#
+# Behind its gate a RAM pin takes the gate's delay and a buffer of the
+# gated net on top of the tree's, so it would arrive some 25 ps after the
+# registers that feed it, and its inputs would need hold buffers for that.
+# Each RAM gate therefore moves one level up the tree, from its net to the
+# net that feeds that net's buffer. A buffer left without loads goes.
+proc is_ram_gate {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+            return 1
+        }
+        # one buffer between the gate and its macro
+        set next [[$load findITerm Y] getNet]
+        if {$next ne "NULL"} {
+            foreach far [$next getITerms] {
+                if {[[[$far getInst] getMaster] isBlock]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc raise_ram_gates {} {
+    set raised 0
+    set removed 0
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_ram_gate $inst]} {
+            lappend gates $inst
+        }
+    }
+    foreach inst $gates {
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set buffer [$driver getInst]
+        $clock_pin disconnect
+        $clock_pin connect [[$buffer findITerm A] getNet]
+        incr raised
+        if {[llength [$net getITerms]] == 1} {
+            [$buffer findITerm A] disconnect
+            $driver disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "RAM clock gates raised: $raised, buffers removed: $removed"
+}
+
+raise_ram_gates
+
 # Scan chains again, now along the trees, ahead of every repair
 source [file join $flow_dir scan_restitch.tcl]
 scan_restitch::restitch $results_dir/scan_chains.txt

@@ -9,6 +9,48 @@ if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES) eq "1"} {
     source [file join $flow_dir spares.tcl]
 }
 
+# RAM clock gates
+#
+# A RAM that takes its clock through a gate of its own gets that gate
+# beside its clock pin, just outside the macro's 2 um halo, so that the
+# gated net is a short stub. The legalizer below finds the nearest free
+# site. Release 1.0's RAMs have no gate and nothing moves.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set block [ord::get_db_block]
+set ram_gates_moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set gate [$driver getInst]
+    set pin_box [$clock_pin getBBox]
+    set macro_box [$inst getBBox]
+    set gap [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set gate_x [expr {[$macro_box xMin] - $gap - [[$gate getMaster] getWidth]}]
+    } else {
+        set gate_x [expr {[$macro_box xMax] + $gap}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+    incr ram_gates_moved
+}
+puts "RAM clock gates placed at their macros: $ram_gates_moved"
+
 # The timing-driven placement buffers scan_en, and this cap holds the
 # port's own net to 24 loads
 set_max_fanout 24 [get_ports scan_en]
