@@ -73,6 +73,9 @@ export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/eco.mk
 -include flow/handoff.mk
 -include flow/grade.mk
+-include flow/lp.mk
+-include flow/power.mk
+-include flow/port_trace.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
 	@test -n "$(LAYOUT_FLOORPLAN)" || { echo "flow/layout.mk gives no floorplan stage"; exit 1; }
@@ -145,58 +148,88 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) --early $(ECO_SYNTH_NETLIST) \
 	    --out $(BUILD)/signoff/early_eco1
 
-# The whole CI sequence, one step after the other (.ci/run calls each step
-# on its own and counts them). The layout through placement, equivalence
-# and the placed checks run on the 1228.8 MHz grade, the design under work.
-CI_STEPS := lint model-test cases-check unit-test eco-unit-test function function-eco1 early-synth early-eco1 \
-    grade-place grade-function grade-floorplan-check grade-floorplan-check-fails grade-equiv grade-early
+# CI
+#
+# The first steps run one after the other and build what both lanes
+# share (release 1.0's netlist and floorplan, the patched sources). Then
+# two lanes run side by side: release 1.2's layout through placement with
+# its checks, equivalence and the early check, and beside it the benches
+# and checks that need no layout. Each lane logs to build/ci and counts its
+# steps, and .ci/run calls make ci.
+CI_FIRST_STEPS := lint model-test cases-check floorplan eco-sources lp-sources grade-design
+CI_LAYOUT_STEPS := lp-place lp-function lp-floorplan-check lp-floorplan-check-fails lp-equiv lp-early
+CI_CHECK_STEPS := unit-test eco-unit-test lp-unit-test function function-eco1 function-1229mhz \
+    early-synth early-eco1 early-1229mhz lp-assertions-fire port-trace port-trace-fails
+CI_DIR := $(BUILD)/ci
 
-ci:
-	@failed=0; passed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
+define ci_lane
+	passed=0; failed=0; \
+	for step in $(1); do \
+	    echo "== $$step $$(date -u +%T)"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
+	echo "$$passed $$failed" > $(CI_DIR)/$(2).count
+endef
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(call ci_lane,$(CI_FIRST_STEPS),first)
+	@( $(call ci_lane,$(CI_LAYOUT_STEPS),layout) ) > $(CI_DIR)/layout.log 2>&1 & \
+	( $(call ci_lane,$(CI_CHECK_STEPS),checks) ) > $(CI_DIR)/checks.log 2>&1 & \
+	wait
+	@for lane in layout checks; do echo "==== lane $$lane"; cat $(CI_DIR)/$$lane.log; done
+	@passed=0; failed=0; \
+	for lane in first layout checks; do \
+	    test -s $(CI_DIR)/$$lane.count || { echo "ci: lane $$lane gave no count"; exit 1; }; \
+	    read lane_passed lane_failed < $(CI_DIR)/$$lane.count; \
+	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	done; \
+	grep -h '^== .* FAILED$$' $(CI_DIR)/layout.log $(CI_DIR)/checks.log || true; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Releases 1.0 and 1.1 as recorded
+# Releases 1.0, 1.1 and 2.0 as recorded
 #
-# Both rebuild from their own scripts with the same final DEF and GDS,
+# Each rebuilds from its own scripts with the same final DEF and GDS,
 # byte for byte. The second target checks a copy whose ECO DEF has one
 # cell moved by a database unit, and passes only if the check fails.
 
-RELEASE_DIGESTS := eco/release_1_0.sha256 eco/release_1_1.sha256
+RELEASE_DIGESTS := eco/release_1_0.sha256 eco/release_1_1.sha256 eco/release_2_0.sha256
 release_digests_check = (cd $(1) && sha256sum --check --strict $(addprefix $(CURDIR)/,$(RELEASE_DIGESTS))) \
     || { echo "releases: the final DEF or GDS in $(1) differs from the recorded release"; exit 1; }
 
 .PHONY: release-digests release-digests-fails
 
-release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final
 	$(call release_digests_check,$(BUILD))
 
-release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final
 	rm -rf $(BUILD)/release_digests_fails
-	mkdir -p $(BUILD)/release_digests_fails/final $(BUILD)/release_digests_fails/eco1/final
+	mkdir -p $(BUILD)/release_digests_fails/final $(BUILD)/release_digests_fails/eco1/final \
+	    $(BUILD)/release_digests_fails/grade_1229mhz/final
 	cp $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(BUILD)/release_digests_fails/final/
 	cp $(ECO_FINAL_GDS) $(BUILD)/release_digests_fails/eco1/final/
+	cp $(GRADE_DIR)/final/$(TOP).def $(GRADE_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/grade_1229mhz/final/
 	python3 tests/cases/checks/def_nudge.py $(ECO_FINAL_DEF) $(BUILD)/release_digests_fails/eco1/final/$(TOP).def
 	( $(call release_digests_check,$(BUILD)/release_digests_fails) ) > $(BUILD)/release_digests_fails/check.log 2>&1; \
 	    status=$$?; cat $(BUILD)/release_digests_fails/check.log; \
 	    test $$status -ne 0 && grep -q 'eco1/final/$(TOP).def: FAILED' $(BUILD)/release_digests_fails/check.log
 
-# Sign-off: release 1.0's layout to GDS, ECO 1 on it and the 1228.8 MHz
-# grade, the sign-off command on all three levels, then the project's own
-# checks on the three blocks. It stops at the first that fails; SIGNOFF
-# OPEN (every failure listed in signoff/pending) goes on.
+# Sign-off: release 1.0's layout to GDS, ECO 1 on it, the 1228.8 MHz grade
+# and release 1.2, the sign-off command on all four levels, then the
+# project's own checks on the four blocks. It stops at the first that
+# fails; SIGNOFF OPEN (every failure listed in signoff/pending) goes on.
 
-signoff: final layout-reports eco-final eco-reports eco-frozen-check release-digests release-digests-fails grade-layout-reports
+signoff: final layout-reports eco-final eco-reports eco-frozen-check release-digests release-digests-fails \
+    grade-layout-reports lp-layout-reports
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_eco1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/grade_1229mhz $(SIGNOFF_ARGS)
+	signoff run signoff/$(LP_NAME).toml -D build=$(LP_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-eco1
 	$(MAKE) --no-print-directory grade-own-checks
+	$(MAKE) --no-print-directory lp-own-checks
 
 FORCE:
 

@@ -6,7 +6,7 @@
 # stage from synthesis to the final GDS is the release's own, fed with
 # the grade's period. Release 1.0 and ECO 1 are not touched.
 
-ifndef GRADE_LEVEL
+ifndef LEVEL_AFRESH
 
 GRADE_NAME := $(TOP)_1229mhz
 GRADE_DIR := $(BUILD)/grade_1229mhz
@@ -28,7 +28,7 @@ GRADE_SYNTH_FLOP_VTS := RVT
 # The die-edge pins are placed as in release 1.0's floorplan, so the grade
 # needs that floorplan first.
 GRADE_MAKE = CORE_PERIOD_PS=$(GRADE_PERIOD_PS) LAYOUT_REPAIR_SLVT=0 LAYOUT_PIN_DEF=$(LAYOUT_FLOORPLAN) \
-    $(MAKE) --no-print-directory GRADE_LEVEL=1 RELEASE_BUILD=$(BUILD) BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) \
+    $(MAKE) --no-print-directory LEVEL_AFRESH=1 RELEASE_BUILD=$(BUILD) BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) \
     SYNTH_VTS='$(GRADE_SYNTH_VTS)' SYNTH_FLOP_VTS='$(GRADE_SYNTH_FLOP_VTS)' \
     LAYOUT_RECOVER=grade_recover SIGNOFF_CONFIG=signoff/$(GRADE_NAME).toml \
     XSTATE_ARGS=+period_ns=$(GRADE_PERIOD_NS)
@@ -97,6 +97,18 @@ grade-function: $(GRADE_START)
 	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) -D build=$(GRADE_DIR) \
 	    -D def_file=layout/6_detail_place.def --only lock,design,bench,coverage,mutants,placement,goals \
 	    --out $(BUILD)/signoff/function_1229mhz
+
+# Release 2.0 is released, so CI keeps its lock, design and bench checks
+# and judges its constraints on the synthesized netlist
+.PHONY: function-1229mhz early-1229mhz
+function-1229mhz: $(GRADE_DESIGN)
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    -D build=$(GRADE_DIR) --out $(BUILD)/signoff/function_1229mhz_released
+
+early-1229mhz: $(GRADE_START)
+	$(GRADE_MAKE) synth
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) -D build=$(GRADE_DIR) \
+	    --early $(GRADE_DIR)/synth/$(TOP).v --out $(BUILD)/signoff/early_1229mhz_synth
 
 # Vt mix and SS leakage of the closed block and after each recovery pass
 GRADE_RECOVERY_NETLISTS := 9_closed 9_recover_rvt 9_recover

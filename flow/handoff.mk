@@ -6,9 +6,10 @@
 # is also written, from its own final layout, so that the check can show
 # that the chip team's LEF did not change.
 #
-# Run for the 1228.8 MHz grade (GRADE_LEVEL set), the same views come from
-# the grade's own final stage, with its core period in the environment, and
-# the LEF is held to release 1.1's in the parent build folder.
+# Run for a level laid out afresh (LEVEL_AFRESH set: the 1228.8 MHz grade
+# and release 1.2), the same views come from that level's own final stage,
+# with its core period in the environment, and the LEF is held to release
+# 1.1's in the parent build folder.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -16,7 +17,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 
-ifndef GRADE_LEVEL
+ifndef LEVEL_AFRESH
 HANDOFF_LAYOUT_DIR := $(ECO_LAYOUT_DIR)
 HANDOFF_STAGE := 12_eco_final
 HANDOFF_FINAL_DIR := $(ECO_FINAL_DIR)
@@ -40,7 +41,7 @@ HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/handoff/$(TOP).lef
 HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order --implants-may-differ
 
 ifndef CORE_PERIOD_PS
-$(error the grade's hand-off needs CORE_PERIOD_PS in the environment)
+$(error the hand-off of a level laid out afresh needs CORE_PERIOD_PS in the environment)
 endif
 HANDOFF_CLOCK_PERIOD := $(shell awk 'BEGIN { printf "%.4f", $(CORE_PERIOD_PS) }')
 HANDOFF_FAST_PERIOD := $(shell awk 'BEGIN { printf "%.4f", 0.9 * $(CORE_PERIOD_PS) }')
@@ -109,7 +110,7 @@ HANDOFF_LEF_CHECK = python3 flow/handoff_check_lef.py --def $(HANDOFF_FINAL_DEF)
 # copy of the new LEF with one pin moved. The grade takes release 1.1's
 # LEF as it stands and never rebuilds it.
 
-ifndef GRADE_LEVEL
+ifndef LEVEL_AFRESH
 $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: HANDOFF_LAYOUT_DIR := $(LAYOUT_DIR)
 $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: HANDOFF_STAGE := 10_final
 $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: $(LAYOUT_FINAL_DEF) flow/handoff_lef.tcl
