@@ -70,6 +70,25 @@ grade-scratch-timing: $(ECO_FINAL_DEF)
 grade-bench: $(GRADE_DESIGN)
 	BENCH_DESIGN=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_DIR)/tb BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) bash tb/run.sh
 
+# Ring refill window at release 1.1's and the grade's clock ratios (record
+# grade_bench). A probe bound into the bench counts the ring_clk edges from
+# each ring release to the next status load, in every run.
+GRADE_REFILL_DIR := $(GRADE_DIR)/refill
+GRADE_REFILL_CLOCKS := 1.0/4.99 1.0/5.0 $(GRADE_PERIOD_NS)/4.99 $(GRADE_PERIOD_NS)/5.0
+
+.PHONY: grade-refill-window
+grade-refill-window: $(ECO_DESIGN)
+	mkdir -p $(GRADE_REFILL_DIR)
+	python3 scripts/grade_design.py $(ECO_DESIGN) --bench-file tb/probe/refill_probe.sv > $(GRADE_REFILL_DIR)/design.json
+	for clocks in $(GRADE_REFILL_CLOCKS); do \
+	    core=$${clocks%/*}; ring=$${clocks#*/}; folder=$(GRADE_REFILL_DIR)/$${core}_$${ring}; \
+	    BENCH_DESIGN=$(GRADE_REFILL_DIR)/design.json BENCH_BUILD=$$folder BENCH_PERIOD_NS=$$core \
+	        BENCH_RING_PERIOD_NS=$$ring bash tb/run.sh > $$folder.log 2>&1 || { tail -n 20 $$folder.log; exit 1; }; \
+	    lines=$$(cat $$folder/logs/*.log | grep -c '^REFILL'); \
+	    test "$$lines" -eq 22 || { echo "$$folder: $$lines probe lines, 22 expected"; exit 1; }; \
+	    echo "clk $$core ns, ring_clk $$ring ns:"; grep -h '^REFILL' $$folder/logs/reset_ring.log; \
+	done
+
 # The project's own checks on the grade's final block, the four-state
 # reset at the grade's clock
 grade-own-checks: $(GRADE_START)

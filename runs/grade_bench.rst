@@ -102,8 +102,9 @@ frame apart. At 0.8138/4.99 ns it printed::
 
     reset_ring: refill sweep: latest read of 0 went in 2 ring_clk cycles after the release, latest first refilled read 9
 
-For the window itself we bound a small probe module into the bench from
-outside the repository, so that the bench stayed as it is. It counts
+For the window itself we bind a small probe module into the bench
+(``tb/probe/refill_probe.sv``, compiled beside the bench by
+``make grade-refill-window``), so that the bench stays as it is. It counts
 ring_clk edges from the edge at which the ring's synchronized reset rises
 to the edge at which the ring node loads the next status word, for every
 ring release of a run, and keeps apart the releases during which the core
@@ -207,5 +208,6 @@ Not run
 The bench with ``--random-start`` was not run at the grade's clocks. The
 locked bench holds ``rst_n`` for 32 × 0.8138 ns in its minimum-reset runs,
 which is a hundredth of a cycle under 32 cycles of the 0.814 ns clock that
-the simulator runs. The refill window comes from the scratch probe
-described above, not from a check of the repository.
+the simulator runs. The refill window is a measurement: ``make
+grade-refill-window`` prints it and fails only when a run gives no probe
+lines, not on the window's length.
