@@ -40,12 +40,14 @@ LAYOUT_CORNER_LIBS := $(subst _SS_,_FF_,$(filter %_SS_nldm_211120.lib.gz %_SS_nl
 # Stage digests
 
 # Settings that reach the stages through the environment (the speed
-# grade's, and release 1.2's spare cells) are part of every digest.
+# grade's, and release 1.2's spare cells) are part of every digest, and
+# release 1.2's recovery margins part of the recovery's.
 LAYOUT_ENV_KEY = $(CORE_PERIOD_PS) $(LAYOUT_REPAIR_SLVT) $(LAYOUT_FAST_FLOPS)$(if $(LAYOUT_SPARES), $(LAYOUT_SPARES))
+LAYOUT_MARGIN_KEY = $(if $(LAYOUT_SETUP_MARGIN_PS)$(LAYOUT_HOLD_MARGIN_PS), margins $(LAYOUT_SETUP_MARGIN_PS) $(LAYOUT_HOLD_MARGIN_PS))
 
 define layout_digest
 	@mkdir -p $(@D)
-	@{ echo '$(PNR_TOOL) $(LAYOUT_ENV_KEY)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(PNR_TOOL) $(LAYOUT_ENV_KEY)$(2)'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -100,7 +102,7 @@ LAYOUT_RECOVER ?= recover
 
 $(LAYOUT_DIR)/recover.sha256: $(LAYOUT_DIR)/detail_route.sha256 FORCE
 	$(call layout_digest,$< flow/$(LAYOUT_RECOVER).tcl flow/recover_margins.tcl flow/recover_check.tcl $(LAYOUT_SHIFT_SDC) \
-	    $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
+	    $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules,$(LAYOUT_MARGIN_KEY))
 
 $(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/recover.sha256 FORCE
 	$(call layout_digest,$< flow/final.tcl flow/shift_report.tcl flow/stream_gds.py $(LAYOUT_SHIFT_SDC) \

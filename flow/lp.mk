@@ -46,7 +46,16 @@ lp-unit-test: $(LP_DESIGN)
 # Release 1.0's floorplan gives the die-edge pins, so the die, macros,
 # pins, grid and clock root stay as they are. Spare cells are placed after
 # the scan stitch (LAYOUT_SPARES).
+#
+# Recovery margins: on release 1.2's first routed block, sign-off's
+# extraction read setup at SS at most 0.43 ps worse than the flow's over
+# the 1,224 endpoints within 80 ps, and hold at FF at most 2.63 ps worse
+# over the 421 within 20 ps (record lp_closure). The stage keeps 5.5 and
+# 3.0 ps, so that sign-off keeps the release's 5 ps of setup and some hold.
+LP_SETUP_MARGIN_PS := 5.5
+LP_HOLD_MARGIN_PS := 3.0
 LP_MAKE = CORE_PERIOD_PS=1000 LAYOUT_SPARES=1 LAYOUT_PIN_DEF=$(LAYOUT_FLOORPLAN) \
+    LAYOUT_SETUP_MARGIN_PS=$(LP_SETUP_MARGIN_PS) LAYOUT_HOLD_MARGIN_PS=$(LP_HOLD_MARGIN_PS) \
     $(MAKE) --no-print-directory LEVEL_AFRESH=1 RELEASE_BUILD=$(BUILD) BUILD=$(LP_DIR) DESIGN=$(LP_DESIGN) \
     SIGNOFF_CONFIG=signoff/$(LP_NAME).toml
 

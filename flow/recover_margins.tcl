@@ -12,3 +12,12 @@
 # to +15.3 ps over 1,209 endpoints within 80 ps, inside the 5 ps kept.
 set setup_margin 5.0
 set hold_margin 2.0
+
+# A layout built afresh measures its own gap and may set its margins in
+# the environment (release 1.2: record lp_closure).
+if {[info exists ::env(LAYOUT_SETUP_MARGIN_PS)]} {
+    set setup_margin $::env(LAYOUT_SETUP_MARGIN_PS)
+}
+if {[info exists ::env(LAYOUT_HOLD_MARGIN_PS)]} {
+    set hold_margin $::env(LAYOUT_HOLD_MARGIN_PS)
+}
