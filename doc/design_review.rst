@@ -7,7 +7,8 @@ and again once the specification was written (rows S1 to S4). Each row
 gives a case that failed in the plan, the change now in the specification
 or the reason for none, and the test or run that covers it. The later
 work on the released block has sections of its own, ECO 1 with rows E1 to
-E6 and the 1228.8 MHz speed grade with its rows S1 to S5.
+E6, the 1228.8 MHz speed grade with rows G1 to G5, and the power-recovery
+release 1.2 with rows P1 to P5.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +282,9 @@ The plan of release 2.0, release 1.1's design laid out afresh at 813.8 ps
 against the statement of work, the grade's sign-off limits and the
 released design. The review looked at ordinary operation at the new clock,
 at limits, resets, mode changes and the new clock ratio, and at the
-budgets, the lock and CI. Rows S1 to S5 of this section are the result.
+budgets, the lock and CI. Rows G1 to G5 of this section are the result.
+They were first numbered S1 to S5, the names of the earlier review's
+rows, and were renamed with release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +295,7 @@ budgets, the lock and CI. Rows S1 to S5 of this section are the result.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - G1
      - The plan asked for a hand-off LEF equal to release 1.1's. The
        abstract LEF blocks every layer the layout uses, the Vt implants
        among them. Release 1.1's has 24 obstruction rectangles on 12 layers
@@ -306,7 +309,7 @@ budgets, the lock and CI. Rows S1 to S5 of this section are the result.
      - The grade's LEF comparison against release 1.1's in
        ``make grade-handoff``, seen to fail on a moved pin, with the
        implant layers listed.
-   * - S2
+   * - G2
      - At SS the data path gets (813.8 - 76) / 1.05 = 703 ps, 20% under
        the 880 ps of 1.0 GHz, and the RVT scan flop takes 104 ps of it, so
        the logic of a worst path must be 23% faster. The worst cones
@@ -324,7 +327,7 @@ budgets, the lock and CI. Rows S1 to S5 of this section are the result.
        signed off.
      - Run records grade_scratch_timing and grade_closure. Sign-off slack
        on ``babbitt_dpd_1229mhz`` at SS in func and shift.
-   * - S3
+   * - G3
      - The plan said that the chip team changes only the timing models.
        Power rises from 58 mW to about 71 mW at the workload, because the
        RAMs' Liberty power scales with the clock, so the chip grid's share
@@ -339,7 +342,7 @@ budgets, the lock and CI. Rows S1 to S5 of this section are the result.
        the chain lengths and the bounds.
      - The integration notes' section on the grade, with figures from the
        grade's sign-off run.
-   * - S4
+   * - G4
      - Release 1.0's recovery stage swaps only to RVT. An SLVT cell of
        20 ps on a path with 10 ps of slack takes 29.6 ps in RVT and is
        refused, although LVT (23.8 ps) would keep 6.2 ps and cut its
@@ -350,7 +353,7 @@ budgets, the lock and CI. Rows S1 to S5 of this section are the result.
        stage and the releases' digests do not change.
      - The grade's recovery in run record grade_closure, with the Vt mix
        and SS leakage after each pass.
-   * - S5
+   * - G5
      - The bench runner passes a 1.0 ns period to every run, the
        four-state reset bench fixes a 1.0 ns clock and a 32 ns core reset,
        and the ECO level's design file gives clk at 1.0 ns. Locked as they
@@ -363,3 +366,93 @@ budgets, the lock and CI. Rows S1 to S5 of this section are the result.
        the bench runs at the grade's clocks.
      - The grade's bench and own-check logs, with the clocks they ran at
        (run record grade_bench).
+
+Power recovery at 1.0 GHz
+=========================
+
+The plan of release 1.2, release 1.1's design with clock gates on the
+RAMs and on banks that hold in IDLE (the specification's section Release
+1.2: power recovery at 1.0 GHz), was reviewed against the statement of
+work, its sign-off limits, the released RTL of the gates, capture, solve
+and top level, the constraints and the RAMs' Liberty. The review worked
+through ordinary operation, resets, scan shift, ABORT and commands that
+arrive in IDLE, and the power, timing and tree budgets. It found the
+power goal reachable from the RAM gates alone (about 46 mW on the
+workload's access counts) and the gate enables' setup and hold
+comfortable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A bank gate that is closed in IDLE opens one cycle after the state
+       leaves IDLE. The sequencer takes its configuration snapshot on
+       ``start_now``, which holds only in IDLE, and the crossing loads
+       ``cmd_data`` on a command's arrival in IDLE, so a START would run
+       with the previous configuration and an ABORT to an idle core would
+       be decoded from the old START word. A run that ends CONVERGED
+       drains its issued passes in IDLE, so a converter gate closed in
+       IDLE freezes the drain and moves every later port event.
+     - serious
+     - Each bank gate opens on that bank's own load condition, never on
+       the engine's state. The converter's gate opens on its busy output,
+       which covers a waiting lane result and both stages. The sequencer
+       and crossing get no gate (P2).
+     - The port-trace comparison with release 1.1's RTL on every bench
+       run (``make port-trace``, seen to fail with
+       ``make port-trace-fails``), sign-off's crossings check, and the
+       gate assertions.
+   * - P2
+     - The clk sinks that still run in IDLE sit in the sequencer, the
+       crossing, the coefficient output and the converter, and the 552
+       ring_clk flops in the ring node. None of these units has
+       ``scan_en``. Adding the port breaks the unit benches, and a gate
+       with its test enable tied low would follow shifting flops, so its
+       bank would miss shift edges and break the chains.
+     - serious
+     - Unit ports stay as they are. New gates go inside units that take
+       ``scan_en`` and in their RAM wrappers, or at the top level on a
+       whole unit's clock with the top's ``scan_en`` (the converter). The
+       units left ungated and their idle share are given in the
+       specification.
+     - The unit benches in the patched copy (``make lp-unit-test``), the
+       own scan-shift check through every chain, and the idle breakdown in
+       run record power_release_1_1.
+   * - P3
+     - A RAM gate closed in scan shift (enable ``ce & ~scan_en``, test
+       enable low) gives the RAM clock pins no rising edge in shift, so
+       sign-off's constrained check fails on clock pins without a clock,
+       and the rule that every gate is open in shift is broken.
+     - serious
+     - Every RAM gate takes ``scan_en`` on its test enable, and
+       ``scan_en`` holds CE low at the RAM pins, so a shift writes nothing.
+     - Sign-off's constrained and timing checks in shift on
+       ``babbitt_dpd_lp``, and the own scan-shift check.
+   * - P4
+     - The planned assertion read "not clocked where the old enable would
+       have changed it". It fires on the first correct capture write, it
+       passes a design that drops every access, and it was to go into the
+       top-level testbench, which stays as it is.
+     - serious
+     - A concurrent assertion in the RTL of each gate's unit (the RAM
+       wrapper, the top level for the converter) that the gate is open in
+       every cycle in which the RAM's CE or the converter's load is high.
+     - ``make lp-assertions-fire``: each assertion fires under the bench
+       on a copy whose enable drops one access.
+   * - P5
+     - A RAM gate hung on a clock leaf adds its delay to RAM pins that
+       arrive about 11 ps ahead of the register mean today, and the 507 RAM
+       inputs would then need hold buffers at FF.
+     - moderate
+     - Each RAM gate is placed beside its macro, and after the tree is
+       built it moves one level up the tree, so the RAM pin takes no
+       buffer's delay on top of the gate's.
+     - The clock tree reports at SS and FF with the RAM pins beside
+       release 1.1's, hold at FF, and the hold-buffer census against
+       release 1.0's 1,568 (run record lp_closure).

@@ -41,3 +41,17 @@ babbitt_dpd_eco1,setup_slack_ns,0.008448
 babbitt_dpd_eco1,synth_cells,44028
 babbitt_dpd_eco1,timed_endpoints,37139
 babbitt_dpd_eco1,wire_length_um,251210
+babbitt_dpd_lp,bench_update_cycles,32587
+babbitt_dpd_lp,cell_area_um2,7624.64
+babbitt_dpd_lp,core_area_um2,30350
+babbitt_dpd_lp,die_area_um2,31164
+babbitt_dpd_lp,excepted_endpoints,2452
+babbitt_dpd_lp,exceptions,16
+babbitt_dpd_lp,hold_slack_ns,0.009427
+babbitt_dpd_lp,max_delays_ns,1
+babbitt_dpd_lp,period_ns,1
+babbitt_dpd_lp,power_mw,45.5868
+babbitt_dpd_lp,setup_slack_ns,0.009442
+babbitt_dpd_lp,synth_cells,44368
+babbitt_dpd_lp,timed_endpoints,37146
+babbitt_dpd_lp,wire_length_um,251495
