@@ -83,11 +83,12 @@ lp-early: $(LP_START)
 	    --early $(LP_DIR)/layout/6_detail_place.def --out $(BUILD)/signoff/early_lp
 
 # The function checks of sign-off with coverage and mutants of release
-# 1.2's RTL, and the placement and goals on the placed DEF
+# 1.2's RTL, and the placement check on the placed DEF. The goals wait for
+# make signoff, because the power goal needs the final block.
 lp-function: $(LP_START)
 	$(LP_MAKE) place
 	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_CORES) -D build=$(LP_DIR) \
-	    -D def_file=layout/6_detail_place.def --only lock,design,bench,coverage,mutants,placement,goals \
+	    -D def_file=layout/6_detail_place.def --only lock,design,bench,coverage,mutants,placement \
 	    --out $(BUILD)/signoff/function_lp
 
 lp-signoff: $(LP_START)
