@@ -642,7 +642,9 @@ Clock gates
 
 One ICG behind ``clock_gate`` for each lane, the basis generator, the
 capture pairing stage and the solve unit, with the test enable on
-``scan_en``. The flops at the ports are not gated.
+``scan_en``. The flops at the ports are not gated. Release 1.2 adds a
+gate for each RAM and one for the converter (section Release 1.2: power
+recovery at 1.0 GHz).
 
 Scan
 ----
@@ -1248,3 +1250,198 @@ the grade's clock with the minimum reset, the Vt mix and the layout
 checks. Equivalence is proven against the patched RTL. The bench and
 own-check logs are in run record grade_bench, and the release run in run
 record release_2_0.
+
+Release 1.2: power recovery at 1.0 GHz
+======================================
+
+Release 1.2 is release 1.1 with its power recovered. It keeps release
+1.1's function, interface and footprint at 1.0 GHz, so that it is a
+drop-in for release 1.1: the same results bit for bit, the same cycle of
+every port event and register response, the same register map and ID
+(0xBD0200LL), 32,587 update cycles, the same outline, pins, pin order and
+obstructions on M1 to M9. Every timing, drop and Vt target stays as
+release 1.0's. The power goal is at most 50.0 mW at TT on the workload,
+against 58.1 mW for release 1.1.
+
+Level and build
+---------------
+
+The release is the sign-off level ``babbitt_dpd_lp`` (configuration
+signoff/babbitt_dpd_lp.toml). Its RTL is a change set, eco/lp.patch, on
+top of the ECO's patched sources. ``make lp-sources`` applies it to a copy
+of those sources under build/lp, and ``make lp-final`` runs every stage
+of the flow there, so releases 1.0, 1.1 and 2.0 and their recorded final
+DEF and GDS digests do not change.
+
+Where the power goes
+--------------------
+
+We read the power of release 1.1's final block before changing the RTL
+(run record power_release_1_1). On the workload, 41.0 of the 58.1 mW are
+the RAMs: 24 mW that this specification assumes for them, and 17.0 mW of
+their own Liberty power. Each RAM takes 1.345 pJ on every rising edge at
+its clock pin, and all six took ``clk`` straight from the tree, with CE
+selecting only whether a cycle accesses the array. So the RAMs' clock pins
+draw about 16 mW whether or not they are accessed.
+
+The engine is IDLE between updates. In IDLE (after a ring configuration,
+no capture armed, clk and ring_clk running, the capture input quiet),
+release 1.1's Liberty power is 19.5 mW, measured with the same power
+engine, corner and parasitics as sign-off's workload figure:
+
+========================================= ===========
+Item in IDLE, release 1.1                  Power
+========================================= ===========
+six RAMs (clock pins and leakage)          16.9 mW
+clock buffers                              1.0 mW
+flops that keep running                    1.6 mW
+logic                                      0.02 mW
+========================================= ===========
+
+Over the 16 instances of the radio unit the RAM clock pins alone are
+about 0.26 W, a hundred times the standard cells' SS leakage. The
+running flops are the sequencer (0.55 mW), the crossing (0.34 mW), the
+coefficient output (0.30 mW), the converter (0.19 mW), the capture unit's
+ungated flops (0.17 mW) and the ring node (0.08 mW). The lanes, the basis
+generator, the capture pairing stage and the solve unit are already
+behind their gates.
+
+Changes to the RTL
+------------------
+
+Each change is a clock gate. None changes what a flop or RAM holds in a
+cycle in which it is read.
+
+============================== ================================================
+Change                         Reason
+============================== ================================================
+a gate for each RAM, in its    16.9 of the 19.5 mW in IDLE, and about 16 mW
+wrapper (``u_cg_ram``)         on the workload, are the RAM clock pins
+a gate on the converter's      the converter's 154 flops are clocked in every
+whole clock, at the top level  cycle and load only while a lane result waits
+(``u_cg_int2fp``)              or converts
+============================== ================================================
+
+A RAM gate opens in exactly the cycles in which that RAM's CE is high, so
+every read and write happens in the same cycle as before. Its test enable
+is ``scan_en``, like every gate, so each RAM clock pin has a clock in scan
+shift, and the wrapper holds CE low at the macro while ``scan_en`` is
+high, so a shift writes nothing. The macros have no reset, so the gate's
+reset input is tied off. CE is low from the first core reset edge on,
+because every flop that drives it is reset.
+
+The CE signals come from flops through two or three gates (the capture
+RAMs' shared ``ram_ce``, the workspace's ``ws_ce`` and the coefficient
+RAM's ``coef_ce``). A gate's enable is timed to the gate's own clock pin,
+which is earlier than the RAM pin, and these enables have room for that,
+so none is registered a cycle earlier.
+
+The converter's gate opens on the converter's ``busy`` output, which is
+high while any lane result waits and while either stage holds a result.
+So a result that drains after a run has ended CONVERGED is still written,
+and a gate enable never follows the engine's state. While the gate is
+closed, the converter's control flops would load their own value anyway,
+and its data flops hold values that nothing reads, because the workspace
+write and the energy are taken only with their valid.
+
+Each gate has a concurrent assertion in the RTL of its unit: the RAM gate
+is open in every cycle in which CE is high (``ram_clock_open`` in the
+wrapper), and the converter's gate in every cycle in which a lane result
+waits or the converter is busy (``converter_clock_open`` at the top level).
+
+Units left ungated
+------------------
+
+A unit without ``scan_en`` gets no gate inside it, because a gate with its
+test enable tied low would follow shifting flops and break the chains, and
+unit ports do not change. A gate on a whole unit at the top level would
+gate flops that must run.
+
+============================= =========== ===================================
+Unit                          IDLE power  Why it stays clocked
+============================= =========== ===================================
+sequencer                     0.55 mW     no ``scan_en``; it must see a
+                                          command in the cycle it arrives
+crossing                      0.34 mW     no ``scan_en``; the synchronizers
+                                          and the command register
+coefficient output            0.30 mW     its port registers are timed from
+                                          the mean clock arrival
+capture input registers       0.17 mW     port registers
+ring node                     0.08 mW     no ``scan_en``; it watches the ring
+============================= =========== ===================================
+
+Together they are 1.4 mW of release 1.1's 19.5 mW in IDLE, 7%.
+
+Idle target
+-----------
+
+With the RAM clock pins and the converter stopped, what remains in IDLE
+is the ungated units above, the clock tree's trunk and the leakage.
+Release 1.2's Liberty power in IDLE must be at most 3.5 mW, measured by
+the same method as release 1.1's (``make power-analysis POWER_LEVEL=lp``).
+The specification's 24 mW for the RAMs comes on top in both releases.
+
+Spare cells
+-----------
+
+Release 1.2 is a new base layout, so it carries spare cells for later
+metal-only changes. A group holds two NAND2, two NOR2, two INV, a BUF, an
+AOI22 and an SDFH scan flop, all RVT, with a tie-low cell that ties every
+input. The groups sit on a grid of about 30 um over the L (six columns,
+five rows, none in the notch), 24 groups and 240 cells in all, placed
+fixed before detailed placement and named ``spare_ROW_COLUMN_KIND``. The
+gates are marked dont_touch and their outputs are open.
+
+Each spare flop hangs on the ``clk`` tree, so that it is a clocked
+register and a metal-only change reaches its clock without new wiring. It
+is out of the scan chains, with D, SI and SE tied low. A metal-only change
+first lifts dont_touch from the spare and its tie net, then rewires D, SE,
+SI and QN. A change on ``ring_clk`` must move the flop's clock to a
+ring_clk leaf. The spares count in the cell count, the leakage and the Vt
+mix. The own scan check names the spare flops that it leaves out and still
+fails on a functional flop off its chain.
+
+Layout of release 1.2
+---------------------
+
+The floorplan, the macro placement, the pins, the power grid and the
+clock root are release 1.0's. Placement, the clock trees, the scan chains,
+the routing and the recovery are built again. Each RAM gate is placed
+beside its macro's clock pin. Once the tree is built the gate moves one
+level up, so that its RAM pin does not take a buffer's delay on top of the
+gate's. Release 1.1's RAM pins arrive about 11 ps ahead of the register
+mean, and a later RAM pin would need hold buffers on the 507 RAM inputs.
+The recovery keeps 5.5 ps of setup and 3.0 ps of hold, from the gap
+measured between the flow's extraction and sign-off's on the release's
+first routed block (run record lp_closure).
+
+What changes for the chip
+-------------------------
+
+=========================== ================================================
+Item                        Change from release 1.1
+=========================== ================================================
+power, TT workload          about 46 mW against 58 mW (estimate)
+power in IDLE               the RAM clock pins stop
+IR drop                     lower, so the chip grid's share grows
+timing models, netlist,     new, from the new layout
+SPEF
+scan chains                 new lengths; spare flops are on no chain
+spare cells                 24 groups for metal-only changes
+ID, registers, LEF          unchanged
+=========================== ================================================
+
+Verification of release 1.2
+---------------------------
+
+The top-level testbench, the unit benches and the cases are release
+1.1's and stay locked. The bench runs on release 1.2's RTL and on its
+synthesized and final netlists, and the unit benches on the patched copy
+(``make lp-unit-test``). A port trace of every bench run on release 1.1's
+RTL and on release 1.2's must be the same, port by port and cycle by
+cycle (``make port-trace``); the comparison is shown to fail on a copy
+whose ring node answers a cycle late (``make port-trace-fails``). Each
+gate assertion is shown to fire under the bench on a copy whose enable
+drops one access (``make lp-assertions-fire``). Equivalence is proven
+against release 1.2's RTL, and coverage and mutants run as for the
+earlier releases.
