@@ -10,7 +10,7 @@ controller in a loop by an 8-bit register ring. The ports and registers are
 given in the Babbitt-DPD interface description and the arithmetic in the
 Babbitt-DPD specification. Every figure below is measured on the
 signed-off block of release 1.1 and names its run record in runs/, unless
-it names release 1.0 or stands in the section on release 2.0.
+it names release 1.0 or stands in the sections on releases 1.2 and 2.0.
 
 Release 1.1
 ===========
@@ -25,6 +25,54 @@ netlist, SPEF and SDC are new, from the ECO's database, and the scan
 chains are longer (section Clocks). A chip integrated with release 1.0's
 views swaps in release 1.1's files and needs no other change. Software
 tells the versions apart by the version field of ID.
+
+
+Release 1.2, power recovery
+===========================
+
+Release 1.2 is release 1.1 with clock gates on the six RAMs and on the
+converter, laid out afresh at 1.0 GHz. It has release 1.1's function,
+register map and ID (0xBD0200LL), and every port changes in the same cycle
+to the same value as on release 1.1 in every testbench run. Its hand-off
+LEF equals release 1.1's in the outline, the OVERLAP polygon, the pins
+with their shapes and order and the obstructions on M1 to M9, and in the
+implant layers too. A chip moving from release 1.1 swaps in all the views.
+Software cannot tell release 1.2 from release 1.1 by its registers, and
+has no need to. The figures come from release 1.2's sign-off run and its
+records (run records lp_closure, power_release_1_1 and release_1_2).
+
+======================== ================================================= ==============================
+Item                     Release 1.2                                       Release 1.1
+======================== ================================================= ==============================
+power, TT workload       45.6 mW, of it 28.6 mW in the RAMs (estimate)     58.1 mW, 41.0 mW
+power in IDLE, TT        3.2 mW + 24 mW (16.3 mW less)                     19.5 mW + 24 mW
+static drop, VDD         0.68% (4.7 mV) from the M9 pins (estimate)        1.25% (8.8 mV)
+chip grid's share        under 2.32% (16.3 mV) from bumps to M9            under 1.75% (12.2 mV)
+SS leakage, cells        147.6 uW (RVT 93.8%, LVT 6.2%, no SLVT)           147.8 uW
+clk mean arrival         289 ps at SS, 156 ps at FF                        259 ps, 139 ps
+ring_clk mean arrival    124 ps at SS, 68 ps at FF                         129 ps, 70 ps
+port registers           within 6.9 ps of the mean arrival                 7.6 ps
+scan chains 0 to 7       1,060 flops, chains 3 and 7 1,061                 1,052 to 1,096
+scan chain 8             552 flops on ring_clk                             552
+spare cells              24 groups, 240 cells, 24 spare flops              none
+======================== ================================================= ==============================
+
+The RAM clocks now stop in every cycle without an access, in IDLE too,
+where release 1.1's RAM clock pins drew about 16 mW an instance. The
+specification's 24 mW for the RAMs is an assumption that stands in both
+columns. With 16 instances on the chip, IDLE power falls by about 0.26 W.
+
+Spare cells stand in 24 groups on a 30 um grid over the L, each with two
+NAND2, two NOR2, two INV, a BUF, an AOI22, an SDFH flop and a tie-low
+cell, all RVT and named ``spare_ROW_COLUMN_KIND``. The spare flops hang on
+the clk tree and are on no scan chain, so a metal-only change rewires only
+their D, SE, SI and QN. The gates are marked dont_touch, which a
+metal-only change lifts first.
+
+``make handoff`` writes release 1.2's views to ``build/lp/handoff/``, with
+the same files and checks as release 1.1's, from release 1.2's final
+database. Its LEF comparison with release 1.1's is also shown to fail on a
+copy with ``coef_valid`` moved.
 
 
 Release 2.0, the 1228.8 MHz grade
