@@ -337,6 +337,53 @@ stage gives no such figure.
        checks pass on the three blocks; both releases' digests equal;
        hand-off views of the grade built and checked; DRC draws seed 2
        and 3 pass
+   * - power_release_1_1
+     - 8853479
+     - power of release 1.1's final block
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - workload 58.05 mW by our method beside sign-off's 58.08; IDLE
+       19.53 mW plus 24 mW assumed for the RAMs, 16.14 mW of it the six
+       RAM clock pins
+   * - lp_closure
+     - 41dcee6
+     - release 1.2, final
+     - +5.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 12,292
+     - first run: sign-off +9.2 / +9.4, 45.59 mW, failed only the record
+       check; gap measured, setup 0.43 ps and hold 2.63 ps worse at
+       sign-off
+   * - lp_closure
+     - 13edb38
+     - release 1.2, sign-off
+     - +9.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 12,292
+     - margins 5.5 / 3.0 ps, flow +5.5 / +8.9; SIGNOFF PASS
+       babbitt_dpd_lp (28), recorded; 45.59 mW; 1,601 hold buffers, 3 at
+       RAM inputs
+   * - power_release_1_2
+     - 13edb38
+     - IDLE power of release 1.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - IDLE 3.20 mW against 19.53 mW, target 3.5 mW; RAM clock pins
+       stopped
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
