@@ -384,6 +384,31 @@ stage gives no such figure.
      - -
      - IDLE 3.20 mW against 19.53 mW, target 3.5 mW; RAM clock pins
        stopped
+   * - ci_lp
+     - 90c9984
+     - CI, release 1.2 placed
+     - +36.4 (ideal)
+     - 0
+     - +33.9
+     - -
+     - -
+     - 12,076
+     - 25 of 25 steps in 19 minutes, two lanes, beside the release run;
+       the first run on 6521c4b failed only on the power goal in CI
+   * - release_1_2
+     - cf8a7a9
+     - all four levels, sign-off
+     - +9.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 12,292
+     - release: SIGNOFF PASS on babbitt_dpd (29), babbitt_dpd_eco1 (30),
+       babbitt_dpd_1229mhz (29) and babbitt_dpd_lp (29), nothing open,
+       lock compared; own checks on the four blocks; three releases'
+       digests equal; hand-off views of 1.2 built and checked; DRC draws
+       seed 2 and 3 pass
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
