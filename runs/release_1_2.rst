@@ -66,7 +66,13 @@ SS and +9.4 ps at FF in both modes; 45.59 mW on the workload against the
     check-vt: pass, RVT 93.8%, LVT 6.2%, SLVT 0.0% of 48354 cells, SS leakage 147.6 uW
     check-layout: pass, utilization 54.4% over the L
 
-The scan check left out the 24 spare flops by name and said so.
+The scan check left out the 24 spare flops by name and said so. Its
+failing copies, run on release 1.2's final netlist in the working build
+(``make lp-check-scan-fails``), each fail for their own reason::
+
+    FAIL chain 2 on clk: traced 1060 flops non-inverting, simulation shows 883 non-inverting
+    FAIL 1 scan flops are on no chain, such as ['u_basis.e_6[20]$_DFF_P_']
+    FAIL spare_unchained_sdfh_0 matches the spare pattern spare_* and is on no chain, but is in use: D is driven from u_basis._16312_
 
 Hand-off views
 --------------
