@@ -7,8 +7,9 @@ and again once the specification was written (rows S1 to S4). Each row
 gives a case that failed in the plan, the change now in the specification
 or the reason for none, and the test or run that covers it. The later
 work on the released block has sections of its own, ECO 1 with rows E1 to
-E6, the 1228.8 MHz speed grade with rows G1 to G5, and the power-recovery
-release 1.2 with rows P1 to P5.
+E6, the 1228.8 MHz speed grade with rows G1 to G5, the power-recovery
+release 1.2 with rows P1 to P5, and the metal-only ECO 2 of release 1.3
+with rows M1 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +457,112 @@ comfortable.
      - The clock tree reports at SS and FF with the RAM pins beside
        release 1.1's, hold at FF, and the hold-buffer census against
        release 1.0's 1,568 (run record lp_closure).
+
+Metal-only ECO 2 on release 1.2
+===============================
+
+The plan of release 1.3, release 1.2 with STATUS bit 6 (COEF_WAIT) and
+interface version 3 made with metal and vias alone (the specification's
+section Release 1.3: ECO 2 on release 1.2's base layers), was reviewed
+against the statement of work, the released RTL of the ring node, the
+crossing, the sequencer and the coefficient output with both patches, the
+spare-cell and ECO scripts, the constraints and the sign-off
+configurations. The review worked through ordinary operation, core and
+ring resets, scan shift, deferred ABORT and stalls across status updates,
+and the spare, timing, mask and CI budgets. It found the change within
+the spares (about 4 flops, 3 AOI22, 4 NAND2, 4 NOR2 and 5 INV, inside the
+nine groups of the southwest quarter), the new clk path of about 150 um
+within 1 ns with one spare BUF, the read path free of mixed values, and
+the ID change a single bit at address 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Release 1.2's final block has +5.5 ps of setup at SS on the flow's
+       extraction, exactly the recovery margin that the plan held the ECO
+       to. ECO 1 lost 0.5 ps on an untouched path through a leaf that took
+       new flops, and mended it with Vt swaps. ECO 2 changes leaves too but
+       may neither swap nor resize, so a loss of 0.1 ps would stop the
+       stage with nothing left to mend it, while sign-off reads +9.4 ps.
+     - serious
+     - The ECO is held to sign-off's bar through the measured gaps (setup
+       0.43 ps, hold 2.63 ps), so the stage stops below +0.5 ps of setup
+       or +3.0 ps of hold on the flow's extraction. A released path under
+       that bar is mended by moving the new net or by taking another
+       spare.
+     - The ECO stage's timing in both modes at both corners
+       (``make eco2``, run record eco2). Sign-off slack on
+       ``babbitt_dpd_eco2``.
+   * - M2
+     - The spares' outputs are open, so release 1.2's router ran M1 and M2
+       over some of their pins, and with every other net held the router
+       finds no access. ECO 1's remedy, freeing the nets over new cells and
+       routing changed nets afresh, reroutes the clk leaf that loses a
+       moved flop and the ring_clk leaf that gains it. Clocks route on M4
+       to M7, so a held M6 or M7 mask would change.
+     - moderate
+     - Only the nets whose M1 or M2 covers a used spare's pins are freed.
+       A net that gains or loses a pin keeps its released wires, and only
+       the new branch is routed. A spare is rejected before it is chosen
+       if a net that it would free or change has shapes on M6, M7 or V5
+       and above.
+     - [frozen] layers M6 to M9 and V5 to V8 on ``babbitt_dpd_eco2``.
+       Routing and DRC of the ECO's block (run record eco2).
+   * - M3
+     - The crossing loads no status while the core is in reset
+       (``status_load`` includes ``rst_n``). A core reset during a stall
+       leaves bit 6 at 1 at the ring through the reset and for up to 26
+       clk cycles after it, with nothing offered, so the plan's "a core
+       reset clears it" fails on correct RTL.
+     - moderate
+     - Bit 6 keeps its last value at the ring until the core's first
+       status update after a core reset arrives, as STATUS does. The
+       certain-0 window counts from the end of the reset.
+     - Bench run coef_wait: a core reset during a stall, with bit 6 read
+       before and after the window.
+   * - M4
+     - The port trace runs each design with its own bench. ECO 2's cases
+       drive ``coef_ready`` low across status updates and reset the core
+       or the ring during a stall, so in the existing runs the inputs
+       would differ from release 1.2's and the comparison would fail on
+       more than ID and bit 6.
+     - moderate
+     - The new cases go into the bench's twelfth run. The eleven shared
+       runs are compared, and only the ring data byte of an ID read that
+       holds the version field and bit 6 of a STATUS read may differ.
+     - The port-trace comparison with release 1.2's RTL
+       (``make eco2-port-trace``), seen to fail on a copy that changes
+       another bit (``make eco2-port-trace-fails``).
+   * - M5
+     - The plan counted 216 spare gates, but 24 of them are tie cells, so
+       192 logic gates are usable.
+     - minor
+     - The fit count uses 192 gates (48 NAND2, 48 NOR2, 48 INV, 24 BUF and
+       24 AOI22) and the 24 flops.
+     - The fit count (``make eco2-fit``) and the mapping table with the
+       spares left per master (run record eco2).
+   * - M6
+     - A used spare keeps its spare's name, and the qualified crossing
+       entry names only ``u_cdc.cmd_hold`` and ``u_cdc.status_hold``, so
+       the crossings check reports the new clk to ring_clk path as
+       unlisted.
+     - minor
+     - The crossing entries of ``babbitt_dpd_eco2`` name the used spares
+       by instance name, with the reason.
+     - Sign-off's crossings check on ``babbitt_dpd_eco2``.
+   * - M7
+     - CI's checks lane ends near 19 minutes, and ECO 2's unit benches,
+       lock, design and bench, early sign-off and port traces would add
+       about 8 minutes there.
+     - minor
+     - ECO 2's steps go into the layout lane, which ends about 8 minutes
+       earlier, and release 1.2's assertion and port-trace steps leave CI
+       for ``make signoff``.
+     - CI's record, with its wall time.

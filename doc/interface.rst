@@ -4,9 +4,10 @@ Babbitt-DPD interface description
 
 This page gives everything that is seen at the ports and in the registers
 of ``babbitt_dpd``. The arithmetic behind the results is in the
-Babbitt-DPD specification. It describes interface version 2, which release
-1.1 implements. Release 1.0 implements version 1, which differs only in
-the registers (section Interface versions).
+Babbitt-DPD specification. It describes interface version 3, which release
+1.3 implements. Releases 1.1, 1.2 and 2.0 implement version 2 and release
+1.0 version 1, which differ only in the registers (section Interface
+versions).
 
 Ports
 =====
@@ -135,7 +136,7 @@ Registers
 ======= ============== ====== ============ =========================================
 Address Name           Access Reset        Content
 ======= ============== ====== ============ =========================================
-0x00    ID             RO     0xBD0200LL   [31:24] 0xBD, [23:16] version 2,
+0x00    ID             RO     0xBD0300LL   [31:24] 0xBD, [23:16] version 3,
                                            [7:0] number of lanes (LL)
 0x01    DAMPING        RW     0x00000000   damping factor lambda, binary32
 0x02    STEP           RW     0x3F800000   step size mu, binary32 (1.0)
@@ -149,7 +150,7 @@ Address Name           Access Reset        Content
 0x07    CONFIG         RW     0            [1:0] BRANCH, [2] LOAD_IDENTITY
 0x08    COMMAND        WO     0            [0] START, [1] ABORT; reads as 0
 0x09    STATUS         RO     0            [3:0] status code, [4] COMMAND_BUSY,
-                                           [5] MEASURED
+                                           [5] MEASURED, [6] COEF_WAIT
 0x0A    ITERATIONS     RO     0            [7:0] updates in the current or last run
 0x0B    ENERGY         RO     0            E of the most recent pass 0, binary32
 0x0C    ENERGY_FIRST   RO     0            E of the first pass 0 of the current or
@@ -175,6 +176,85 @@ For example, run A converges after two updates with ENERGY_FIRST = 2.0,
 ENERGY = 0.5 and MEASURED set. Run B then starts and is aborted during its
 first capture. STATUS reads ABORTED with MEASURED clear, and ENERGY_FIRST
 and ENERGY still read 2.0 and 0.5, the pair of run A.
+
+Coefficient wait
+----------------
+
+When the actuator stops taking coefficients, a run stays BUSY with a
+coefficient offered, and a deferred ABORT waits for the 16th transfer.
+STATUS bit 6, COEF_WAIT, lets software tell such a stall from a long run.
+
+At every rising clk edge the core notes whether a coefficient waits at
+the output, that is whether ``coef_valid`` is high and ``coef_ready`` low.
+Each status update that the core sends to the ring carries the note of the
+clk edge just before the update. So COEF_WAIT is 1 when, at the core's most
+recent status update, ``coef_valid`` was high and ``coef_ready`` low at the
+clk edge before the update. It is not sticky, and the first update after
+an edge at which nothing waited brings it back to 0. An actuator that keeps
+``coef_ready`` high never sets it, and neither does an idle core.
+
+As long as three clk cycles are shorter than one ring_clk cycle, as with
+the 200 MHz ring clock and a clk of 1.0 GHz, the core sends an update
+every four ring_clk cycles. A read takes its value at the rising ring_clk
+edge that drives its CMD byte onto ``ring_out_data``, one cycle after CMD
+was sampled on ``ring_in_data``. The update that a read sees reports a clk
+edge more than 4 ring_clk cycles plus 1 clk cycle, and less than 8
+ring_clk cycles plus 1 clk cycle, before that ring_clk edge. Around a
+change, therefore, a read can return either value for a while. The
+windows below hold for any phase between the clocks, and their last
+column gives their values at 200 MHz and 1.0 GHz.
+
+Let a coefficient wait at every rising clk edge from edge A on, up to edge
+B, the first edge at which none waits (normally the edge of the transfer).
+Likewise let no coefficient wait from edge C on, up to edge D, the next
+edge at which one does.
+
+======================= ============================================== ==========================
+COEF_WAIT               Reads taken                                    At 200 MHz and 1.0 GHz
+======================= ============================================== ==========================
+certainly 1             from A + 8 ring_clk cycles to B + 4 ring_clk   from A + 40 to B + 21 clk
+                        cycles + 1 clk cycle                           cycles
+certainly 0             from C + 8 ring_clk cycles to D + 4 ring_clk   from C + 40 to D + 21 clk
+                        cycles + 1 clk cycle                           cycles
+certainly 0 after reset later than E + 4 ring_clk cycles + 1 clk       later than E + 21, to
+                        cycle, to D + 4 ring_clk cycles + 1 clk cycle  D + 21 clk cycles
+free                    from B + 4 ring_clk cycles + 1 clk cycle to    19 clk cycles, after B + 21
+                        B + 8 ring_clk cycles, and likewise after D    and after D + 21
+======================= ============================================== ==========================
+
+E is the clk edge at which the core leaves reset (section Resets), and for
+that row no coefficient waits from E up to D. After a core reset no
+coefficient is offered until a START has led to one, so D lies well after
+E. A wait is
+certain to be seen only if it lasts at least 4 ring_clk cycles less 1 clk
+cycle (19 clk cycles), and a shorter one may be seen or missed.
+
+For example, the actuator lowers ``coef_ready`` just before coefficient 5
+of a set is offered and takes it 500 clk cycles after the first edge at
+which it waited. Every STATUS read taken from 40 to 521 clk cycles after
+that edge returns BUSY with COEF_WAIT set. A read in the 19 cycles before
+the 40th, or in the 19 cycles after the 521st, may return either value.
+With ``coef_ready`` high again, every read from 540 cycles on returns
+COEF_WAIT clear.
+
+COEF_WAIT is taken with the rest of STATUS at one ring_clk edge and comes
+from the same status update as the status code and MEASURED, so a read
+never pairs the code of one update with the COEF_WAIT of another.
+
+A core reset clears the core's note, but no status update leaves the core
+while it is in reset. At the ring, COEF_WAIT keeps its last value, as the
+status code does, until the core's first update after the reset arrives.
+That update carries 0 and reaches the ring later than 4 ring_clk cycles
+plus 1 clk cycle, and at most 5 ring_clk cycles plus 1 clk cycle, after
+the core leaves reset (21 to 26 clk cycles at 200 MHz and 1.0 GHz). A core
+reset during a stall therefore leaves COEF_WAIT at 1 through the reset and
+for that time after it.
+
+A ring reset alone clears COEF_WAIT with the other status registers. It
+reads 0 until the core's next status update reaches the ring, within the
+same window as STATUS (at most 12 ring_clk cycles after the ring leaves
+reset), and then follows the core again, so a stall that outlasts the ring
+reset reads 1 once that update has arrived.
 
 Status codes
 ------------
@@ -258,6 +338,16 @@ ring reset during a frame            The frame is lost from this node on; the ru
 read of STATUS, ITERATIONS, ENERGY   Returns the reset value (0) until the core's
 or ENERGY_FIRST just after a ring    next status update arrives, at most 12
 reset alone                          ring_clk cycles after the ring leaves reset.
+ABORT while the actuator stalls a    Deferred as above. STATUS reads BUSY with
+set                                  COEF_WAIT set until the actuator has taken the
+                                     rest of the set.
+core reset during a stall            COEF_WAIT keeps its value at the ring until the
+                                     core's first status update after the reset
+                                     arrives, 21 to 26 clk cycles after the core
+                                     leaves reset, and then reads 0.
+ring reset alone during a stall      COEF_WAIT reads 0 until the core's next status
+                                     update arrives, and 1 from then on while the
+                                     stall lasts.
 ==================================== =================================================
 
 Resets
@@ -288,16 +378,19 @@ Interface versions
 =========== ======= ==========================================================
 Version     Release Registers
 =========== ======= ==========================================================
-1           1.0     ID reads 0xBD0100LL. No ENERGY_FIRST, and STATUS bit 5
-                    reads 0. Address 0x0C holds no register, so a read or
+1           1.0     ID reads 0xBD0100LL. No ENERGY_FIRST, and STATUS bits 5
+                    and 6 read 0. Address 0x0C holds no register, so a read or
                     write there returns ERROR.
-2           1.1     ID reads 0xBD0200LL. ENERGY_FIRST at 0x0C and MEASURED in
-                    STATUS bit 5, as above.
+2           1.1,    ID reads 0xBD0200LL. ENERGY_FIRST at 0x0C and MEASURED in
+            1.2,    STATUS bit 5, as above. STATUS bit 6 reads 0.
+            2.0
+3           1.3     ID reads 0xBD0300LL. COEF_WAIT in STATUS bit 6, as above.
 =========== ======= ==========================================================
 
 The ports, the frame format, the timing of every transfer and all other
-registers are the same in both versions. Software tells them apart by the
-version field of ID. Under version 1 the gain of a run can only be taken
-from two reads of ENERGY, the first just after the run's first pass 0,
-which a slow ring poll can miss.
+registers are the same in all three versions. Software tells them apart by
+the version field of ID. Under version 1 the gain of a run can only be
+taken from two reads of ENERGY, the first just after the run's first pass
+0, which a slow ring poll can miss. Under versions 1 and 2 a stalled
+actuator shows only as a run that stays BUSY.
 

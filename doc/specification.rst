@@ -1445,3 +1445,243 @@ gate assertion is shown to fire under the bench on a copy whose enable
 drops one access (``make lp-assertions-fire``). Equivalence is proven
 against release 1.2's RTL, and coverage and mutants run as for the
 earlier releases.
+
+Release 1.3: ECO 2 on release 1.2's base layers
+===============================================
+
+Release 1.3 is release 1.2 with a second functional ECO, made with metal
+and vias alone. Every cell of release 1.2 keeps its place and its master,
+and only wires and vias change, so a chip built on release 1.2's base
+layers takes release 1.3 with new masks for M1 to M5 and V1 to V4 at most.
+Release 1.2 carries 24 groups of spare cells for such a change (section
+Spare cells), and ECO 2 is their first use.
+
+Function
+--------
+
+Release 1.3 implements interface version 3. When the actuator stops
+taking coefficients, a run stays BUSY with a coefficient offered, and a
+deferred ABORT waits for the 16th transfer, so software cannot tell a
+stalled actuator from a long run. STATUS bit 6, COEF_WAIT, is 1 when a
+coefficient waited at the clk edge before the core's most recent status
+update, and ID reads 0xBD0300LL. The interface description gives the
+register, the windows in which a read of it is certain, and its behaviour
+at each reset (sections Registers, Coefficient wait and Interface
+versions). Nothing else changes. Every result, port event and register
+response is release 1.2's, apart from ID's version field and STATUS bit 6.
+
+Changes to the RTL
+------------------
+
+The bit crosses to the ring as MEASURED does, so it needs four flops:
+
+=========================== ========= ==========================================
+Register                    Clock     Loads
+=========================== ========= ==========================================
+``coef_wait_core`` (top     clk       ``coef_valid & ~coef_ready`` at every
+level)                                edge, 0 while the core is in reset
+``u_cdc.status_hold[77]``   clk       with the rest of the status word, when
+                                      ``status_load`` is high
+``u_cdc.status_word[77]``   ring_clk  with the rest of the word, on its arrival
+``u_ring.coef_wait``        ring_clk  with STATUS on ``status_valid``, 0 while
+                                      the ring is in reset
+=========================== ========= ==========================================
+
+The status word at the crossing grows to 78 bits, {COEF_WAIT, MEASURED,
+first E, code, count, E}, with version 2's 77 bits at [76:0]. The
+sequencer does not change, because the source flop is in the top level
+and its output joins the sequencer's status at the crossing's input. The
+ring node reads ``coef_wait`` into bit 6 of STATUS, and the version field
+of ID changes from 2 to 3, which is one bit (bit 16) of the read value at
+address 0. ``coef_wait`` is a register of its own rather than a wider
+``measured``, so that the released registers keep their logic.
+
+Timing of the bit at the ring
+-----------------------------
+
+The windows of the interface description follow from the status
+handshake. The core loads its word and raises the request at a clk edge
+L. The ring's synchronizer takes the request at the first ring_clk edge
+after L, its output rises one cycle later, the word is taken at the next
+edge and the ring's registers at the one after, so the update is seen by
+reads taken more than 4 ring_clk cycles after L, and by every read from
+5 cycles after L on. The acknowledge comes back through two clk flops,
+the request falls two to three clk cycles after the ring raised its copy,
+and the return to idle takes the same path again. While three clk cycles
+are shorter than one ring_clk cycle, each half of the handshake therefore
+takes exactly two ring_clk cycles, and the core loads a new word every
+four ring_clk cycles. Each word carries the clk edge one cycle before its
+load, so a read shows the state at one edge between 4 ring_clk cycles plus
+1 clk cycle and 8 ring_clk cycles plus 1 clk cycle before it. A state held
+from edge A up to edge B is then certain in reads from A + 8 ring_clk
+cycles to B + 4 ring_clk cycles + 1 clk cycle. The last clk cycle drops
+out at the start because the edges lie one clk cycle apart.
+
+After a core reset the first word is loaded one clk cycle after the core
+leaves reset, with no handshake in flight, since the minimum ``rst_n``
+covers its return to idle. That is why the certain 0 after a core reset
+opens sooner than after a stall. If the ring_clk period were shorter than
+three clk cycles, each half of the handshake could take up to three clk
+cycles longer, and the windows would open up to 6 clk cycles later. The
+interface's clocks are far from that.
+
+Spare cells and the fit
+-----------------------
+
+Release 1.2 has 24 spare flops, all on clk, and 192 spare logic gates
+(48 NAND2, 48 NOR2, 48 INV, 24 BUF and 24 AOI22) beside the 24 tie cells,
+on a grid of about 30 um over the L. The RTL change is written for them:
+one flop for each new register, and the enables and synchronous resets in
+plain gates. Two of the four registers are on ring_clk, so two spare flops
+move to that clock.
+
+Before any layout, the patched RTL is synthesized and the logic that
+changes is mapped onto the spare masters alone. A count of the mapped
+cells per master against the free spares within reach of their
+connections decides whether the change fits (``make eco2-fit``). If it
+does not, the RTL change is rewritten for the spares, and the function
+stays as it is. Figures of the run of record are in the run record eco2.
+
+Making the ECO
+--------------
+
+Release 1.2's RTL, change set, constraints and scripts stay as they are,
+and make rebuilds its database. The digests of its final DEF and GDS are
+recorded from a clean rebuild and checked in ``make signoff`` beside
+those of releases 1.0, 1.1 and 2.0, and the ECO stage stops on a
+mismatch. The RTL, bench, model and test-case changes are one patch under
+``eco/``. ``make eco2-sources`` applies it to a copy of release 1.2's
+sources (release 1.0's sources with ECO 1's patch and release 1.2's
+change set), so that the earlier releases do not change.
+
+The ECO is a scripted stage (``make eco2``) on release 1.2's routed and
+recovered database. Each endpoint whose function differs is rebuilt from
+the new netlist down to nets that the layout already carries, and its
+logic is mapped onto the spare masters.
+
+=============================== ==========================================
+Item                            Rule
+=============================== ==========================================
+new cell                        takes the free spare of its master nearest
+                                its connections
+used spare                      dont_touch and its tie are lifted, on the
+                                used spares only
+gate whose function is          stays in place with its inputs tied, as a
+replaced                        new spare
+released cells                  none added, removed, moved or resized
+spare flop on clk               stays on its clk leaf
+spare flop on ring_clk          its clock pin moves to the nearest
+                                ring_clk leaf net
+every used spare flop           joins the chain of its clock next to a
+                                flop of its leaf
+=============================== ==========================================
+
+A flop joins a chain with SE on ``scan_en``, SI from the flop of its
+leaf, and the next flop's SI from it. The own scan-shift check names the
+used spares as functional flops, so it fails on one that was left off its
+chain (``make eco2-check-scan-fails``).
+
+The changed nets are routed with every other net held as fixed wiring,
+on M1 to M5 only. M6 to M9 and the vias V5 to V8 stay as released. The
+spares' outputs were left open, so release 1.2's router ran M1 and M2
+over some of their pins. Only the nets whose M1 or M2 covers a used
+spare's pins are freed. A net that only gains or loses a pin keeps its
+released wires, and only its new branch is routed, or a removed pin's
+stub trimmed. A spare is rejected before it is chosen if a net that it
+would free or change has shapes on M6, M7 or V5 and above. The clock
+nets, routed on M4 to M7, are the usual case, and for a spare flop moved
+to ring_clk both the leaf net that it leaves and the one that it joins
+count.
+
+Timing
+------
+
+A metal-only change can swap no Vt and resize no cell, because implants
+and devices are base layers. Setup and hold are met by the choice of
+spares and by the routing, and spare BUFs are the only repeaters and
+delays. The whole block is timed after the route in both modes at both
+corners.
+
+Release 1.2's recovery stopped at exactly its 5.5 ps setup margin on the
+flow's extraction, so holding the ECO to that margin would leave no room
+at all. The ECO is held to sign-off's bar through the gaps measured on
+release 1.2's block instead (run record lp_closure), where sign-off read
+setup up to 0.43 ps and hold up to 2.63 ps worse than the flow. The stage
+stops below +0.5 ps of setup or +3.0 ps of hold on the flow's extraction.
+A released path that falls under that bar is mended by routing the new
+net away from it or by taking another spare. The new crossing bit is
+held to the crossing's one-period max delay like its neighbours, so its
+held-word and word flops are spares close to each other.
+
+Level and build
+---------------
+
+The release is the sign-off level ``babbitt_dpd_eco2`` (configuration
+signoff/babbitt_dpd_eco2.toml). It includes release 1.2's locked limits,
+with the 50 mW power goal, and judges the ECO's database, RTL and bench.
+
+=========================== ================================================
+Entry                       Content
+=========================== ================================================
+[frozen] start              release 1.2's final DEF
+[frozen] keep               base_layers, ports, pins, pin_order, outline and
+                            clock_tree, with the spare flops moved to
+                            ring_clk under except, with the reason
+[frozen] layers             M6 to M9 and V5 to V8
+goals                       cells_added, cells_removed, cells_moved and
+                            cells_resized at 0, nets_rerouted bounded from
+                            the measured run with about a tenth for a repair
+crossings                   the used spare flops by instance name beside
+                            ``u_cdc.status_hold``, with the reason, since a
+                            spare keeps its name
+=========================== ================================================
+
+Verification of release 1.3
+---------------------------
+
+The bench and the model gain COEF_WAIT and version 3 in the patch. The new
+cases go into the bench's twelfth run, so that the eleven runs shared with
+release 1.2 keep their stimulus:
+
+- an offer held with ``coef_ready`` low across several status updates,
+  and the transfer that ends it
+- a deferred ABORT during a stall
+- a core reset during a stall, with bit 6 read before and after the
+  window
+- a ring reset alone during a stall
+- the ID read
+
+Each new check is seen to fail on a faulty copy of the RTL
+(``make eco2-faults``). The bench runs on the patched RTL
+(``make function-eco2``) and on the ECO's synthesized and final netlists,
+and the unit benches on the patched copy (``make eco2-unit-test``). A port
+trace of the eleven shared runs on release 1.3's RTL must equal release
+1.2's, except the ring data byte of an ID read that holds the version field
+and bit 6 of a STATUS read (``make eco2-port-trace``). The comparison is
+seen to fail on a copy that changes another bit
+(``make eco2-port-trace-fails``). Equivalence is proven against the
+resynthesized patched RTL and against the patched RTL, and coverage and
+mutants run as for the earlier releases. The four-state reset and
+scan-shift checks run on the ECO's block (``make own-checks-eco2``).
+
+What changes for the chip
+-------------------------
+
+=========================== ================================================
+Item                        Change from release 1.2
+=========================== ================================================
+masks                       M1 to M5 and V1 to V4 at most, with the base
+                            layers, M6 to M9 and V5 to V8 as in release 1.2
+ID                          0xBD0300LL (interface version 3)
+STATUS                      bit 6 is COEF_WAIT
+scan chains                 the used spare flops join the chains of their
+                            clocks, so the chain lengths change
+timing models, netlist,     new, from the ECO's layout
+SPEF
+outline, pins, LEF          unchanged, with a LEF equal to release 1.2's
+cells, Vt mix, leakage      release 1.2's cells and masters
+=========================== ================================================
+
+The run record lists the layers that changed, the chain lengths, the
+timing beside release 1.2's and the clock trees' sinks before and after.
+Figures of the run of record are in the run record eco2.
