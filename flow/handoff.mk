@@ -9,7 +9,8 @@
 # Run for a level laid out afresh (LEVEL_AFRESH set: the 1228.8 MHz grade
 # and release 1.2), the same views come from that level's own final stage,
 # with its core period in the environment, and the LEF is held to release
-# 1.1's in the parent build folder.
+# 1.1's in the parent build folder. With HANDOFF_ECO2 set they come from
+# ECO 2's block, release 1.3.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -17,7 +18,21 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 
-ifndef LEVEL_AFRESH
+ifdef HANDOFF_ECO2
+# Release 1.3's views come from ECO 2's database, and its LEF is held to
+# release 1.2's by the comparison that release 1.2 used.
+HANDOFF_DIR := $(BUILD)/eco2/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_LAYOUT_DIR := $(BUILD)/eco2/layout
+HANDOFF_STAGE := 12_eco2_final
+HANDOFF_FINAL_DIR := $(BUILD)/eco2/final
+HANDOFF_FINAL_DEF := $(HANDOFF_FINAL_DIR)/$(TOP).def
+HANDOFF_FINAL_NETLIST := $(HANDOFF_FINAL_DIR)/$(TOP).v
+HANDOFF_RELEASED_LEF := $(BUILD)/lp/handoff/$(TOP).lef
+HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order --implants-may-differ
+HANDOFF_CLOCK_PERIOD := 1000.0000
+HANDOFF_FAST_PERIOD := 900.0000
+else ifndef LEVEL_AFRESH
 HANDOFF_LAYOUT_DIR := $(ECO_LAYOUT_DIR)
 HANDOFF_STAGE := 12_eco_final
 HANDOFF_FINAL_DIR := $(ECO_FINAL_DIR)
@@ -110,7 +125,7 @@ HANDOFF_LEF_CHECK = python3 flow/handoff_check_lef.py --def $(HANDOFF_FINAL_DEF)
 # copy of the new LEF with one pin moved. The grade takes release 1.1's
 # LEF as it stands and never rebuilds it.
 
-ifndef LEVEL_AFRESH
+ifeq ($(LEVEL_AFRESH)$(HANDOFF_ECO2),)
 $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: HANDOFF_LAYOUT_DIR := $(LAYOUT_DIR)
 $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: HANDOFF_STAGE := 10_final
 $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef: $(LAYOUT_FINAL_DEF) flow/handoff_lef.tcl
@@ -121,7 +136,7 @@ $(HANDOFF_RELEASED_LEF): $(HANDOFF_WORK)/release_1_0/$(TOP).abstract.lef flow/ha
 	python3 flow/handoff_lef.py --raw $< --outline flow/outline.tcl --free-layer M9 --out $@
 else
 $(HANDOFF_RELEASED_LEF):
-	@echo "$@ is missing: release 1.1's LEF is written by make handoff in $(or $(RELEASE_BUILD),the parent build folder)"; exit 1
+	@echo "$@ is missing: the released LEF is written by make handoff in $(or $(RELEASE_BUILD),the parent build folder)"; exit 1
 endif
 
 handoff-lef-same: $(HANDOFF_LEF) $(HANDOFF_RELEASED_LEF)

@@ -8,12 +8,19 @@
 TRACE_DIR ?= $(BUILD)/trace
 TRACE_REFERENCE_DESIGN ?= $(BUILD)/eco1/design.json
 TRACE_DESIGN ?= $(BUILD)/lp/design.json
-TRACE_DELAYED_DIR := $(TRACE_DIR)/delayed
+TRACE_FAULT ?= delayed
+TRACE_DELAYED_DIR := $(TRACE_DIR)/$(TRACE_FAULT)
 TRACE_PATCH := tests/cases/lp/delay_response.patch
 TRACE_PATCH_PORTS := ring_out_valid|ring_out_data
 
+# A later release names the runs that it shares with its reference (all
+# of the design's by default), the read bits that it may change, as
+# ADDRESS:BYTE:MASK of the read word, and its own faulty copy
+TRACE_RUNS ?=
+TRACE_ALLOW ?=
+
 trace_compare = python3 scripts/port_trace_compare.py --design-file $(TRACE_REFERENCE_DESIGN) --labels reference,$(3) \
-    $(TRACE_DIR)/reference/traces $(1) > $(2) 2>&1
+    $(addprefix --allow-read ,$(TRACE_ALLOW)) $(TRACE_DIR)/reference/traces $(1) > $(2) 2>&1
 
 .PHONY: port-trace port-trace-fails port-trace-reference port-trace-design
 
@@ -21,7 +28,7 @@ port-trace-reference:
 	bash scripts/port_trace.sh --require-pass $(TRACE_REFERENCE_DESIGN) $(TRACE_DIR)/reference
 
 port-trace-design:
-	bash scripts/port_trace.sh $(TRACE_DESIGN) $(TRACE_DIR)/design
+	bash scripts/port_trace.sh $(TRACE_DESIGN) $(TRACE_DIR)/design $(TRACE_RUNS)
 
 port-trace: port-trace-reference port-trace-design
 	$(call trace_compare,$(TRACE_DIR)/design/traces,$(TRACE_DIR)/compare.log,design); \
@@ -41,8 +48,8 @@ port-trace-fails: port-trace-reference
 	cp -r tests/cases/. $(TRACE_DELAYED_DIR)/src/tests/cases/
 	patch -p1 -s -d $(TRACE_DELAYED_DIR)/src --no-backup-if-mismatch < $(TRACE_PATCH)
 	python3 scripts/eco_design.py $(TRACE_DELAYED_DIR)/src > $(TRACE_DELAYED_DIR)/design.json
-	bash scripts/port_trace.sh $(TRACE_DELAYED_DIR)/design.json $(TRACE_DELAYED_DIR)
-	$(call trace_compare,$(TRACE_DELAYED_DIR)/traces,$(TRACE_DELAYED_DIR)/compare.log,delayed); \
+	bash scripts/port_trace.sh $(TRACE_DELAYED_DIR)/design.json $(TRACE_DELAYED_DIR) $(TRACE_RUNS)
+	$(call trace_compare,$(TRACE_DELAYED_DIR)/traces,$(TRACE_DELAYED_DIR)/compare.log,$(TRACE_FAULT)); \
 	    status=$$?; cat $(TRACE_DELAYED_DIR)/compare.log; \
 	    test $$status -ne 0 && grep -q ' 0 missing, 0 unreadable$$' $(TRACE_DELAYED_DIR)/compare.log \
 	    && grep -Eq 'first difference at .*: .*($(TRACE_PATCH_PORTS))' $(TRACE_DELAYED_DIR)/compare.log

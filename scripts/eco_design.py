@@ -46,6 +46,10 @@ def main():
     for key in ("files", "inc"):
         bench[key] = [moved(path) for path in bench[key]]
 
+    # A copy that carries the model (ECO 2 patches it) names its own
+    if "model" in design and (folder / design["model"]).is_file():
+        design["model"] = moved(design["model"])
+
     # The bench reads its cases from the project's own folder, so a patch
     # must leave them as they are.
     for data in bench["data"]:

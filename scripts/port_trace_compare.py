@@ -113,9 +113,126 @@ def stamp(group):
     return "%d ps (clk cycle %d, ring cycle %d)" % group[:3]
 
 
-def compare_run(reference_path, design_path, labels):
-    """Return (result, lines): result is same, different or unreadable."""
+RING_VALID = "ring_out_valid"
+RING_DATA = "ring_out_data"
+RING_RESET = "ring_rst_n"
+
+
+class Allowance:
+    """Bits of one byte of a register's read word that may differ, given as ADDRESS:BYTE:MASK in hex."""
+
+    def __init__(self, text):
+        try:
+            address, byte, mask = (int(field, 16) for field in text.split(":"))
+        except ValueError:
+            raise argparse.ArgumentTypeError("not ADDRESS:BYTE:MASK: %s" % text)
+        if not (0 <= address < 32 and 0 <= byte < 4 and 0 < mask < 256):
+            raise argparse.ArgumentTypeError("address, byte or mask out of range: %s" % text)
+        self.address, self.byte, self.mask = address, byte, mask
+
+    def __str__(self):
+        return "read of 0x%02x, word byte %d, mask %02x" % (self.address, self.byte, self.mask)
+
+
+class RingFrames:
+    """The ring output's place in its frame, ring cycle by ring cycle.
+
+    A frame starts where ring_out_valid rises. Byte 0 is HOP, byte 1 the
+    command (write in bit 7, address in bits 4:0), and a read executed by
+    this node leaves with HOP 0xFF and its word in bytes 2 to 5, least
+    significant first. Ring outputs change only at ring_clk edges, so a
+    change stamped with ring cycle k holds through cycle k.
+    """
+
+    # The early reset drops ring_out_valid two ring_clk edges after
+    # ring_rst_n falls, while the node's registers still send the rest of
+    # the frame on ring_out_data. A frame that loses its valid this soon
+    # after a ring reset is followed on through its data bytes.
+    RESET_CUT_CYCLES = 3
+
+    def __init__(self):
+        self.cycle = None
+        self.value = None
+        self.index = None
+        self.head = []
+        self.cut = False
+        self.reset_cycle = None
+
+    def _step(self, cycle, value):
+        valid, data, reset_low = value
+        if reset_low:
+            self.reset_cycle = cycle
+        if valid:
+            if self.index is None or self.cut:
+                self.index, self.head, self.cut = 0, [data], False
+            else:
+                self.index += 1
+                if self.index < 2:
+                    self.head.append(data)
+        elif self.index is not None and (self.cut or (
+                self.reset_cycle is not None and cycle - self.reset_cycle <= self.RESET_CUT_CYCLES)):
+            self.index += 1
+            self.cut = True
+        else:
+            self.index, self.head, self.cut = None, [], False
+
+    def _hold(self, first, last):
+        """Cycles first to last with the values unchanged, which settle within a few steps."""
+        for cycle in range(first, min(last, first + 3) + 1):
+            self._step(cycle, self.value)
+        rest = last - (first + 3)
+        if rest > 0:
+            if self.index is not None:
+                self.index += rest
+            if self.value[2]:
+                self.reset_cycle = last
+
+    def update(self, cycle, state):
+        value = (state.get(RING_VALID, 0), state.get(RING_DATA), state.get(RING_RESET, 1) == 0)
+        if self.cycle is None:
+            self._step(cycle, value)
+            self.cycle, self.value = cycle, value
+            return
+        # Ring outputs written after the last edge carry that edge's count
+        if value[:2] != self.value[:2] and cycle <= self.cycle:
+            cycle = self.cycle + 1
+        if cycle > self.cycle:
+            if cycle > self.cycle + 1:
+                self._hold(self.cycle + 1, cycle - 1)
+            self._step(cycle, value)
+            self.cycle = cycle
+        elif value[2]:
+            self.reset_cycle = cycle
+        self.value = value
+
+    def read_byte(self):
+        """(address, byte of the read word) leaving in this ring cycle, or None."""
+        if self.index is None or not 2 <= self.index <= 5 or len(self.head) != 2:
+            return None
+        hop, command = self.head
+        if hop != 0xFF or command & 0x80:
+            return None
+        return command & 0x1F, self.index - 2
+
+
+def allowed_difference(allowances, frames, states, differing):
+    """The allowance that covers the difference in this ring cycle, or None."""
+    if differing != [RING_DATA]:
+        return None
+    place = frames[0].read_byte()
+    if place is None or place != frames[1].read_byte():
+        return None
+    flipped = states[0][RING_DATA] ^ states[1][RING_DATA]
+    for allowance in allowances:
+        if (allowance.address, allowance.byte) == place and not flipped & ~allowance.mask:
+            return allowance
+    return None
+
+
+def compare_run(reference_path, design_path, labels, allowances=()):
+    """Return (result, lines, allowed): result is same, different or unreadable, allowed counts per allowance."""
     lines = []
+    allowed = {allowance: 0 for allowance in allowances}
     try:
         traces = [Trace(reference_path), Trace(design_path)]
         for trace, path in zip(traces, (reference_path, design_path)):
@@ -128,6 +245,8 @@ def compare_run(reference_path, design_path, labels):
         heads = [next(stream, None) for stream in streams]
         states = [{}, {}]
         last_change = [{}, {}]
+        frames = [RingFrames(), RingFrames()] if allowances else None
+        allowed_cycle = None
         while heads[0] is not None or heads[1] is not None:
             time = min(head[0] for head in heads if head is not None)
             here = None
@@ -138,8 +257,20 @@ def compare_run(reference_path, design_path, labels):
                     for port in heads[side][3]:
                         last_change[side][port] = heads[side]
                     heads[side] = next(streams[side], None)
+            if frames:
+                for side in (0, 1):
+                    frames[side].update(here[2], states[side])
             if states[0] != states[1]:
                 differing = [port for port in ports if states[0].get(port) != states[1].get(port)]
+                if frames:
+                    allowance = allowed_difference(allowances, frames, states, differing)
+                    if allowance is not None:
+                        # One count for each ring cycle, however often the
+                        # clk side samples it
+                        if frames[0].cycle != allowed_cycle:
+                            allowed[allowance] += 1
+                            allowed_cycle = frames[0].cycle
+                        continue
                 port = differing[0]
                 lines.append("first difference at %s, %d port%s: %s" % (
                     stamp(here), len(differing), "" if len(differing) == 1 else "s", " ".join(differing)))
@@ -156,15 +287,17 @@ def compare_run(reference_path, design_path, labels):
                         if after is not None:
                             text += ", next %x at %s" % (after[3][port], stamp(after))
                     lines.append(text)
-                return "different", lines
+                return "different", lines, allowed
         if traces[0].end != traces[1].end:
             lines.append("the runs end apart: %s at %d ps (clk cycle %d, ring cycle %d), %s at %d ps "
                          "(clk cycle %d, ring cycle %d)" % ((labels[0],) + traces[0].end + (labels[1],) + traces[1].end))
-            return "different", lines
+            return "different", lines, allowed
         lines.append("%d changes, end at %d ps (clk cycle %d, ring cycle %d)" % ((traces[0].changes,) + traces[0].end))
-        return "same", lines
+        for allowance, count in allowed.items():
+            lines.append("%d allowed difference%s in the %s" % (count, "" if count == 1 else "s", allowance))
+        return "same", lines, allowed
     except (TraceError, OSError, UnicodeDecodeError) as error:
-        return "unreadable", [str(error)]
+        return "unreadable", [str(error)], allowed
 
 
 def main():
@@ -174,6 +307,8 @@ def main():
     parser.add_argument("--design-file", type=Path,
                         help="design file whose bench plusargs name the runs that must be there")
     parser.add_argument("--labels", default="reference,design", help="names of the two folders in the report")
+    parser.add_argument("--allow-read", type=Allowance, action="append", default=[], metavar="ADDRESS:BYTE:MASK",
+                        help="bits that may differ in a byte of a register's read word on ring_out_data (hex)")
     arguments = parser.parse_args()
     labels = arguments.labels.split(",")
     if len(labels) != 2:
@@ -190,13 +325,16 @@ def main():
         return 1
 
     results = []
+    allowed_total = {allowance: 0 for allowance in arguments.allow_read}
     for run in runs:
         paths = [folder / (run + ".trace") for folder in (arguments.reference, arguments.design)]
         missing = [str(path) for path in paths if not path.is_file()]
         if missing:
             result, lines = "missing", ["no trace " + " ".join(missing)]
         else:
-            result, lines = compare_run(paths[0], paths[1], labels)
+            result, lines, allowed = compare_run(paths[0], paths[1], labels, arguments.allow_read)
+            for allowance, count in allowed.items():
+                allowed_total[allowance] += count
         results.append((run, result, lines))
         print("%s: %s" % (run, result))
         for line in lines:
@@ -208,6 +346,8 @@ def main():
         print("%-14s %s" % (run, result))
     counts = {name: sum(1 for _, result, _ in results if result == name)
               for name in ("same", "different", "missing", "unreadable")}
+    for allowance, count in allowed_total.items():
+        print("port trace: %d allowed difference%s in the %s" % (count, "" if count == 1 else "s", allowance))
     print("port trace: %d runs, %d the same, %d different, %d missing, %d unreadable" % (
         len(results), counts["same"], counts["different"], counts["missing"], counts["unreadable"]))
     return 0 if counts["same"] == len(results) else 1

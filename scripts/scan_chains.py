@@ -124,6 +124,9 @@ def trace(netlist, spare_pattern=None):
         missing -= {name for name in missing if fnmatch.fnmatchcase(name, spare_pattern)}
         notes.append("left out: %d spare flops %s, on no chain with D, SI and SE tied and QN open%s"
                      % (len(spares), spare_pattern, " (%s ... %s)" % (spares[0], spares[-1]) if spares else ""))
+        used = sorted(name for name in chained if fnmatch.fnmatchcase(name, spare_pattern))
+        if used:
+            notes.append("functional: %d spare flops in use, each on a chain: %s" % (len(used), " ".join(used)))
     if missing:
         errors.append("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[:3]))
     plain = [name for name, (cell, _) in netlist.instances.items()

@@ -16,6 +16,7 @@ parser.add_argument("netlist")
 parser.add_argument("out")
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--rename", metavar="NAME", help="new name of the flop, such as one that fits the spare pattern")
+parser.add_argument("--flop", metavar="NAME", help="the flop to take off, in place of the first one found")
 arguments = parser.parse_args()
 
 netlist = Netlist(arguments.netlist, read_lef_pins(arguments.lef)[0])
@@ -40,7 +41,12 @@ scan_flops = [name for name, (cell, _) in netlist.instances.items()
 if len(scan_flops) < 500:
     sys.exit("fewer than 500 scan flops in %s" % arguments.netlist)
 flop = successor = None
-for name in scan_flops[499:]:
+candidates = scan_flops[499:]
+if arguments.flop:
+    if arguments.flop not in netlist.instances:
+        sys.exit("no flop %s in %s" % (arguments.flop, arguments.netlist))
+    candidates = [arguments.flop]
+for name in candidates:
     scan_in, output = netlist.pin_net(name, "SI"), netlist.pin_net(name, "QN")
     if scan_in is None or output is None:
         continue
