@@ -208,7 +208,7 @@ eco2-frozen-check-fails: $(ECO2_PLAN)
 
 .PHONY: eco2-handoff
 eco2-handoff: lp-handoff $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_FINAL_GDS)
-	$(MAKE) --no-print-directory handoff HANDOFF_ECO2=1
+	$(MAKE) --no-print-directory handoff-views HANDOFF_ECO2=1
 
 ifndef HANDOFF_ECO2
 handoff: eco2-handoff

@@ -71,12 +71,14 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sd
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc)
 HANDOFF_VT_MIX := $(HANDOFF_DIR)/$(TOP)_vt_mix.txt
 
-.PHONY: handoff handoff-lef-check handoff-lef-check-fails handoff-sdc-check-fails
+.PHONY: handoff handoff-views handoff-lef-check handoff-lef-check-fails handoff-sdc-check-fails
 .PHONY: handoff-lef-same handoff-lef-same-fails
 
 # Every view is checked, and each check is also shown to fail on a bad
 # copy of its view, so that a check that has stopped looking is noticed.
-handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_VT_MIX)
+handoff: handoff-views
+
+handoff-views: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_VT_MIX)
 	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_LEF)
 	$(MAKE) --no-print-directory handoff-lef-same handoff-lef-check-fails handoff-sdc-check-fails handoff-lef-same-fails
 	tail -n 1 $(HANDOFF_VT_MIX)
