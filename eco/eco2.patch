@@ -314,7 +314,7 @@
          lanes = int'(id[7:0]);
          if (lanes < 1 || lanes > 3) stop($sformatf("ID gives %0d lanes", lanes));
          update_limit = ((153 + lanes - 1) / lanes) * 512 + 16000;
-@@ -2410,6 +2484,286 @@
+@@ -2410,6 +2484,331 @@
          converged_run(2'd0, 1'b1, 0, 64);
      endtask
  
@@ -393,6 +393,26 @@
 +        status_reads(count);
 +    endtask
 +
++    // A write of one configuration register with its current value, and a
++    // STATUS read one idle cycle behind it, so that the read goes in before
++    // the next status update can reach the ring
++    task automatic write_with_status_read(input logic [4:0] address, output logic [31:0] status);
++        read_results.delete();
++        read_watch_address = ADDR_STATUS;
++        read_watch = 1'b1;
++        tx_bytes[0] = 8'h00;
++        tx_bytes[1] = {1'b1, 2'b00, address};
++        for (int j = 0; j < 4; j++) tx_bytes[2 + j] = config_written[address][8 * j +: 8];
++        ring_send(6);
++        tx_bytes[1] = {3'b000, ADDR_STATUS};
++        for (int j = 2; j < 6; j++) tx_bytes[j] = 8'($urandom);
++        ring_send(6);
++        ring_wait(6);
++        read_watch = 1'b0;
++        if (read_results.size() != 1) stop($sformatf("no STATUS read returned after a write to %02h", address));
++        status = read_results[0].data;
++    endtask
++
 +    localparam int FULL_RATE_SETS = 16;
 +
 +    task automatic run_coef_wait();
@@ -435,6 +455,31 @@
 +                               code, coef_wait_flag, cycle - offered));
 +            end
 +        end
++
++        // Register writes during the stall. Every writable register is
++        // written again with its value, first with clk running and then
++        // with clk stopped, where no later update can hide a cleared bit.
++        // A bit cleared with clk stopped stays cleared, so a pass ends at
++        // its first failure.
++        for (int stopped = 0; stopped < 2; stopped++) begin
++            string clock_state;
++            clock_state = stopped == 1 ? "stopped" : "running";
++            if (stopped == 1) begin
++                clk_running = 1'b0;
++                ring_wait(4);
++            end
++            for (int address = ADDR_DAMPING; address <= ADDR_CONFIG; address++) begin
++                logic [31:0] status;
++                write_with_status_read(5'(address), status);
++                if (status != busy_waiting) begin
++                    fail($sformatf("write to %02h during a stall with clk %s: STATUS reads %08h, expected %08h",
++                                   address, clock_state, status, busy_waiting));
++                    break;
++                end
++            end
++        end
++        clk_running = 1'b1;
++        check_config_kept();
 +
 +        // The transfers that end the wait clear it, and BUSY stays
 +        read_results.delete();
@@ -601,7 +646,7 @@
      // Watchdog
      task automatic start_watchdog(input real limit_us);
          fork
-@@ -2439,10 +2793,12 @@
+@@ -2439,10 +2838,12 @@
          if (!$value$plusargs("ring_period_ns=%f", ring_period)) ring_period = 4.99;
          core_min_ns = (32.0 * clk_period > 4.0 * ring_period) ? 32.0 * clk_period : 4.0 * ring_period;
          ring_min_ns = 8.0 * ring_period;
@@ -615,7 +660,7 @@
              default: stop($sformatf("no run named %s", run_name));
          endcase
          start_watchdog(run_name == "workload" ? 400.0 : 300.0);
-@@ -2536,5 +2892,13 @@
+@@ -2536,5 +2937,13 @@
              finish_run();
          end
      end
