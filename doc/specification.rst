@@ -1555,9 +1555,24 @@ sources (release 1.0's sources with ECO 1's patch and release 1.2's
 change set), so that the earlier releases do not change.
 
 The ECO is a scripted stage (``make eco2``) on release 1.2's routed and
-recovered database. Each endpoint whose function differs is rebuilt from
-the new netlist down to nets that the layout already carries, and its
-logic is mapped onto the spare masters.
+recovered database. The plan (``scripts/eco2_plan.py``) simulates release
+1.2's synthesized netlist and the patched one on the same random values
+and finds the endpoints whose function differs: the data inputs of the
+four new registers and of ``u_ring.read_word[6]`` and
+``u_ring.read_word[16]``. It stops if that list differs from what the ECO
+logic covers. The ECO logic, ``eco/eco2_logic.v``, rebuilds those six
+endpoints from nets that the layout already carries. For the two read
+bits it ORs the new term into the released data net, so the released
+read mux stays as it is. Each input of the logic is bound to a released
+net by its function, which ``eco/eco2_nets.txt`` gives over registers and
+ports. A net qualifies only if its values equal the function on 16,384
+random patterns and its cone reads exactly the same registers and ports.
+The second rule came from the first sign-off run, in which a net bound
+for the ring reset also carried a rare load condition of another register
+and the equivalence check found the difference. Synthesis maps the logic
+onto the five spare masters alone, and the plan then simulates the
+patched layout against the patched netlist at every endpoint before any
+cell is touched.
 
 =============================== ==========================================
 Item                            Rule
@@ -1567,7 +1582,8 @@ new cell                        takes the free spare of its master nearest
 used spare                      dont_touch and its tie are lifted, on the
                                 used spares only
 gate whose function is          stays in place with its inputs tied, as a
-replaced                        new spare
+replaced                        new spare (none in ECO 2, whose released
+                                drivers keep their loads)
 released cells                  none added, removed, moved or resized
 spare flop on clk               stays on its clk leaf
 spare flop on ring_clk          its clock pin moves to the nearest
@@ -1585,13 +1601,30 @@ The changed nets are routed with every other net held as fixed wiring,
 on M1 to M5 only. M6 to M9 and the vias V5 to V8 stay as released. The
 spares' outputs were left open, so release 1.2's router ran M1 and M2
 over some of their pins. Only the nets whose M1 or M2 covers a used
-spare's pins are freed. A net that only gains or loses a pin keeps its
-released wires, and only its new branch is routed, or a removed pin's
-stub trimmed. A spare is rejected before it is chosen if a net that it
-would free or change has shapes on M6, M7 or V5 and above. The clock
-nets, routed on M4 to M7, are the usual case, and for a spare flop moved
-to ring_clk both the leaf net that it leaves and the one that it joins
-count.
+spare's pins are freed. On release 1.2 these are the tie nets of the
+groups in use, whose M2 runs over the pins they tie, and no other net. A
+net that only gains or loses a pin keeps its released wires, and only its
+new branch is routed, or a removed pin's stub trimmed. A spare is
+rejected before it is chosen if a net that it would free or change has
+shapes on M6, M7 or V5 and above. The clock nets, routed on M4 to M7, are
+the usual case, and for a spare flop moved to ring_clk both the leaf net
+that it leaves and the one that it joins count. A released net bound as
+an input of the logic is taken only from the candidates without such
+shapes.
+
+The stage runs in four steps. The edit connects the spares and lists the
+nets to route whole, to branch and to trim. ``scripts/eco2_def.py`` trims
+each removed pin's stub, down to the wiring that still joins the net's
+other pins. A scratch route session keeps every other net as special
+wiring, leaves the nets that branch or were trimmed as routed nets with
+their released wires, and routes from M2 to M5, reaching the pins by
+vias. The merge then takes the new nets whole, and for the others the
+router's wiring, in which every released shape must still be covered.
+The router joins collinear pieces and drops remnant vias of trimmed stubs,
+so an uncovered via or a piece of wire up to 0.1 um long is listed as a
+dropped remnant, and a longer uncovered wire stops the merge. Every merged
+net must join all of its pins, and the whole block is then checked for
+opens and the router's rules.
 
 Timing
 ------
@@ -1601,6 +1634,10 @@ and devices are base layers. Setup and hold are met by the choice of
 spares and by the routing, and spare BUFs are the only repeaters and
 delays. The whole block is timed after the route in both modes at both
 corners.
+
+The port path from ``coef_ready`` to the source flop is short, so it goes
+through two spare BUFs in series (``delay`` in ``eco/eco2_nets.txt``).
+Without them the first route missed hold at FF by 7.9 ps.
 
 Release 1.2's recovery stopped at exactly its 5.5 ps setup margin on the
 flow's extraction, so holding the ECO to that margin would leave no room

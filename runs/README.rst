@@ -409,6 +409,28 @@ stage gives no such figure.
        lock compared; own checks on the four blocks; three releases'
        digests equal; hand-off views of 1.2 built and checked; DRC draws
        seed 2 and 3 pass
+   * - eco2
+     - 131ff27
+     - ECO 2 on release 1.2, sign-off
+     - +9.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 12,292
+     - 21 spares, 55 nets on M1 to M5 only, flow +5.5 / +8.9; first
+       sign-off failed equivalence on a bound net with a rare extra term,
+       then SIGNOFF PASS babbitt_dpd_eco2 (29), recorded; 45.59 mW
+   * - ci_eco2
+     - 29e44fc
+     - CI, ECO 2 steps in the layout lane
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 of 26 steps in 15.5 minutes, two lanes
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the

@@ -41,6 +41,20 @@ babbitt_dpd_eco1,setup_slack_ns,0.008448
 babbitt_dpd_eco1,synth_cells,44028
 babbitt_dpd_eco1,timed_endpoints,37139
 babbitt_dpd_eco1,wire_length_um,251210
+babbitt_dpd_eco2,bench_update_cycles,32587
+babbitt_dpd_eco2,cell_area_um2,7624.64
+babbitt_dpd_eco2,core_area_um2,30350
+babbitt_dpd_eco2,die_area_um2,31164
+babbitt_dpd_eco2,excepted_endpoints,2462
+babbitt_dpd_eco2,exceptions,16
+babbitt_dpd_eco2,hold_slack_ns,0.0094
+babbitt_dpd_eco2,max_delays_ns,1
+babbitt_dpd_eco2,period_ns,1
+babbitt_dpd_eco2,power_mw,45.586
+babbitt_dpd_eco2,setup_slack_ns,0.009442
+babbitt_dpd_eco2,synth_cells,44365
+babbitt_dpd_eco2,timed_endpoints,37162
+babbitt_dpd_eco2,wire_length_um,252312
 babbitt_dpd_lp,bench_update_cycles,32587
 babbitt_dpd_lp,cell_area_um2,7624.64
 babbitt_dpd_lp,core_area_um2,30350
