@@ -10,7 +10,8 @@ controller in a loop by an 8-bit register ring. The ports and registers are
 given in the Babbitt-DPD interface description and the arithmetic in the
 Babbitt-DPD specification. Every figure below is measured on the
 signed-off block of release 1.1 and names its run record in runs/, unless
-it names release 1.0 or stands in the sections on releases 1.2 and 2.0.
+it names release 1.0 or stands in the sections on releases 1.2, 1.3 and
+2.0.
 
 Release 1.1
 ===========
@@ -25,6 +26,55 @@ netlist, SPEF and SDC are new, from the ECO's database, and the scan
 chains are longer (section Clocks). A chip integrated with release 1.0's
 views swaps in release 1.1's files and needs no other change. Software
 tells the versions apart by the version field of ID.
+
+
+Release 1.3, metal-only ECO 2
+=============================
+
+Release 1.3 is release 1.2 with ECO 2, which adds interface version 3:
+ID reads 0xBD0300LL, and STATUS bit 6 is COEF_WAIT, set while a
+coefficient waits for ``coef_ready`` (interface description, sections
+Coefficient wait and Interface versions). The change was made on release
+1.2's routed block with spare cells and wiring alone. Every cell, tap and
+fill cell keeps its place and master, so a chip built on release 1.2's
+base layers takes release 1.3 with new masks for M1 to M5 and V1 to V4.
+M6 to M9 and V5 to V8 are release 1.2's, shape for shape. The ports, pins,
+outline and obstructions do not change, and the hand-off LEF equals
+release 1.2's, implant layers included. The timing views, netlist, SPEF
+and SDC are new, from the ECO's database. The figures come from the ECO's
+sign-off run (run record eco2) and the release run (run record
+release_1_3).
+
+======================== ================================================= ==============================
+Item                     Release 1.3                                       Release 1.2
+======================== ================================================= ==============================
+masks                    M1 to M5 and V1 to V4 new, all others unchanged   -
+ID                       0xBD0300LL                                        0xBD0200LL
+STATUS bit 6             COEF_WAIT                                         reads 0
+timing views             new SS and FF Liberty, netlist, SPEF, SDC         -
+power, TT workload       45.6 mW (estimate, as for 1.2)                    45.6 mW
+static drop, VDD         0.68% (4.7 mV) from the M9 pins (estimate)        0.68%
+SS leakage, cells        147.6 uW (RVT 93.8%, LVT 6.2%, no SLVT)           147.6 uW
+clk sinks                8,517, 6 of them RAM pins                         8,519
+ring_clk sinks           561                                               559
+clock arrivals           within 0.9 ps of release 1.2's                    -
+scan chains 0 to 7       1,060 flops, chains 1, 3, 5 and 7 1,061           chains 3 and 7 1,061
+scan chain 8             554 flops on ring_clk                             552
+spare cells              21 of 216 in use, 195 left (20 flops)             216 free
+======================== ================================================= ==============================
+
+Four spare flops now hold the new registers: ``spare_3_2_sdfh_0``,
+``spare_1_1_sdfh_0`` (clk) and ``spare_1_0_sdfh_0``, ``spare_2_0_sdfh_0``
+(ring_clk, their clock pins moved to ring_clk leaves). They keep their
+spare names in the netlist, and each is on the chain of its clock beside
+a flop of its leaf, which is why chains 1, 5 and 8 grew. A chip's scan
+patterns must be generated again from release 1.3's netlist. The spares
+left for a later change are listed per master in run record eco2.
+
+``make handoff`` writes release 1.3's views to ``build/eco2/handoff/``,
+with the same files and checks as release 1.2's, from the ECO's final
+database. Its LEF comparison with release 1.2's is also shown to fail on a
+copy with ``coef_valid`` moved.
 
 
 Release 1.2, power recovery
