@@ -422,7 +422,7 @@ stage gives no such figure.
        sign-off failed equivalence on a bound net with a rare extra term,
        then SIGNOFF PASS babbitt_dpd_eco2 (29), recorded; 45.59 mW
    * - ci_eco2
-     - 29e44fc
+     - 1112487
      - CI, ECO 2 steps in the layout lane
      - -
      - -
@@ -430,7 +430,8 @@ stage gives no such figure.
      - -
      - -
      - -
-     - 26 of 26 steps in 15.5 minutes, two lanes
+     - 26 of 26 steps in 15.5 minutes, two lanes, beside the release
+       run; also 26 of 26 on 29e44fc
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
