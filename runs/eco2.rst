@@ -137,6 +137,12 @@ The bench's ``coef_wait`` run gained a case with every configuration
 register written during a stall, and a faulty copy that clears COEF_WAIT
 on a STEP write, which it must fail.
 
+The plan's own stop on an uncovered endpoint was run once by hand with
+the ``endpoint read16_d`` line taken out of ``eco/eco2_nets.txt``::
+
+    eco2 plan: FAIL, the patched netlist changes ['reg:u_ring.read_word[16]:D'],
+    the ECO logic covers no less
+
 Scan, clocks, power
 -------------------
 
