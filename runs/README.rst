@@ -432,6 +432,20 @@ stage gives no such figure.
      - -
      - 26 of 26 steps in 15.5 minutes, two lanes, beside the release
        run; also 26 of 26 on 29e44fc
+   * - release_1_3
+     - 1112487
+     - all five levels, sign-off
+     - +9.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 12,292
+     - release: SIGNOFF PASS on babbitt_dpd (29), babbitt_dpd_eco1 (30),
+       babbitt_dpd_1229mhz (29), babbitt_dpd_lp (29) and babbitt_dpd_eco2
+       (30), nothing open, lock compared; own checks on the five blocks;
+       four releases' digests equal; hand-off views of 1.3 built and
+       checked; DRC draws seed 2 and 3 pass; 127 minutes
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
