@@ -54,9 +54,12 @@ delay 2 of 2        BUF     spare_2_2_buf_0      32.4
 =================== ======= ==================== ==========================
 
 Spares left per master: 21 AOI22, 22 BUF, 44 INV, 43 NAND2, 45 NOR2 and
-20 SDFH. No spare was rejected, since no net that a spare would free has
-wires above M5, and both ring_clk flops sit on clk leaves without such
-wires.
+20 SDFH. No spare was rejected for the nets that it would free, since
+none of them has wires above M5. A flop moved to ring_clk also changes
+the clk leaf that it leaves, and 19 of the 24 spare flops hang on clk
+leaves with wires on M6 or M7. Only five (spare_0_2, 1_0, 2_0, 4_0 and
+4_2) could therefore take a ring_clk register; the plan took 1_0 and 2_0,
+which leaves three for a later change.
 
 The route
 ---------
