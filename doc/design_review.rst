@@ -566,3 +566,101 @@ the ID change a single bit at address 0.
        earlier, and release 1.2's assertion and port-trace steps leave CI
        for ``make signoff``.
      - CI's record, with its wall time.
+
+Compact derivative, release 3.0
+===============================
+
+The plan of release 3.0, release 1.3's function laid out afresh at 1.0 GHz
+in a slot 80% of release 1.x's outline (the specification's section
+Release 3.0: a compact derivative of release 1.3), was reviewed against the
+statement of work, release 1.3's areas and closure records, the floorplan
+check and its outline settings, the clock tree and recovery scripts, the
+release digests and the CI record of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan divided the design area by the die's L (18,698 um2), but
+       utilization is measured over the L-shaped core inside the 1.08 um
+       pin band, 18,015 um2 here. Release 1.3's 12,076 um2 placed and
+       12,292 um2 final then read about 67% and 68%, and a floorplan check
+       that holds the start to 52 +- 3% and the placed block to 62% fails
+       the first run. Two lanes would give about 63% and miss the update
+       goal of 42,112 cycles, so the lanes cannot bring it down. The
+       plan's density figures were low as well (about 63% outside the
+       RAMs and halos, against 46% in release 1.x).
+     - serious
+     - The slot fixes the outline, and utilization follows from it:
+       67 +- 3% over the core at the start and at most 72% placed, in
+       release 3.0's own outline settings. The statement's 52% stays the
+       target of release 1.x's and 2.0's outline. The figures are restated
+       over the core.
+     - The floorplan check on ``babbitt_dpd_compact`` at the start and
+       placed (``make compact-floorplan-check``), seen to fail on an
+       outline grown outside its bounds
+       (``make compact-outline-check-fails``). The README's utilization row
+       with each outline's own target.
+   * - C2
+     - The plan let the recovery downsize cells. The recovery works on the
+       detail-routed block and may take only a Vt twin of the same
+       footprint and pins. A smaller drive has another width and other
+       pins (BUFx4 is 0.378 um wide, BUFx2 0.27 um), so its wires would
+       miss the new pins and sign-off's routing check would report opens.
+       The Vt mix counts cells, so downsizing does not help the mix
+       either.
+     - serious
+     - The routed recovery swaps Vt only. Any downsizing belongs to the
+       repair before routing.
+     - Sign-off's routing and LVS checks on ``babbitt_dpd_compact``, and
+       the recovery record's cell area before and after (run record
+       compact_closure).
+   * - C3
+     - CI took 933 s on release 1.3, and release 1.2's steps through
+       placement (placement, function with coverage and mutants, floorplan
+       checks, equivalence, early sign-off) took about 11 of the layout
+       lane's 15 minutes. Release 3.0's same steps would add about 11
+       more, near 26 minutes against the 20-minute aim.
+     - moderate
+     - Release 3.0's steps through placement, with the coverage and
+       mutants of the shared RTL, go into the layout lane. Releases 1.2 and
+       1.3 keep only lock, design and bench in CI, and ``make signoff``
+       rebuilds and judges them whole.
+     - CI's record, with its wall time.
+   * - C4
+     - The plan blamed release 1.2's extra clk level on the RAM gates. Its
+       closure record measured the RAM pins about as in release 1.1 (278.8
+       against 271.6 ps) with the gates already raised one level, and
+       traced the extra level to the tree builder's clustering (376 leaf
+       buffers against release 1.0's 295), which followed the placement
+       with the spare groups. Moving the gates again would leave the
+       register mean near 314 ps.
+     - moderate
+     - The tree work aims at the leaf count through the clustering size
+       and span, towards release 1.0's 295 leaves, and keeps the gate
+       raise. The aim stays a clk insertion at SS of at most 282.5 ps with
+       the RAM pins within 15 ps of the register mean, reported beside
+       release 1.2's.
+     - The clock reports at SS and FF with leaf buffers, levels, register
+       mean and RAM pins, beside release 1.2's (run record
+       compact_closure).
+   * - C5
+     - The die, notch, pin band, utilization bounds and placed ceiling live
+       in one outline file that every layout level reads, and the
+       floorplan check holds each capture pair's channel to 12 +- 0.5 um.
+       Editing that file for the new outline would rebuild releases 1.0 to
+       1.2 on the new die, and the digest check would stop
+       ``make signoff``. Leaving it alone fails a resized channel.
+     - moderate
+     - Release 3.0's stages and floorplan check read their own outline
+       settings (``flow/outline_compact.tcl``, named by
+       ``LAYOUT_OUTLINE``), channel width included, and the released
+       levels keep ``flow/outline.tcl``.
+     - The digest check of the five releases in ``make signoff`` beside
+       release 3.0's floorplan check.

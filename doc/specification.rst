@@ -1722,3 +1722,213 @@ cells, Vt mix, leakage      release 1.2's cells and masters
 The run record lists the layers that changed, the chain lengths, the
 timing beside release 1.2's and the clock trees' sinks before and after.
 Figures of the run of record are in the run record eco2.
+
+Release 3.0: a compact derivative of release 1.3
+================================================
+
+The chip carries 16 instances of the block, and its next floorplan gives
+each one a slot a fifth smaller than release 1.x's outline. Release 3.0 is
+release 1.3's function laid out afresh at 1.0 GHz in that slot. Its RTL is
+release 1.3's patched copy (ECO 1, release 1.2's clock gates and ECO 2)
+without a change, so interface version 3, the clocks, modes, constraints,
+registers and timing arcs are release 1.3's, and COEF_WAIT is now built
+from ordinary cells. The outline, the floorplan, the pin positions and the
+hand-off LEF are new, so release 3.0 is not a drop-in for release 1.x.
+
+The copy is checked file by file against the digests of release 1.3's
+design file, RTL, benches and model (``eco/release_1_3_sources.sha256``,
+``make compact-sources``). The level is ``babbitt_dpd_compact``, built in
+``build/compact``. Its stages read their own outline settings
+(``flow/outline_compact.tcl``), and releases 1.0 to 1.3 keep theirs
+(``flow/outline.tcl``), so the released levels rebuild unchanged.
+
+Outline
+-------
+
+The shape is release 1.x's scaled by 0.894 each way, the square root of
+0.8.
+
+=============================== ==================== ====================
+Item                            Release 1.x          Release 3.0
+=============================== ==================== ====================
+die                             196 x 159 um         175.3 x 142.2 um
+notch                           x > 98, y > 79.5 um  x > 87.65, y > 71.1 um
+die rectangle                   31,164 um2           24,928 um2
+L of the die                    23,373 um2           18,696 um2
+L-shaped core inside the        22,611 um2           18,015 um2
+1.08 um pin band
+=============================== ==================== ====================
+
+Utilization is measured over the L-shaped core, as for release 1.x. The
+design keeps its area, about 7,200 um2 of cells and taps and 4,575 um2 of
+RAMs at placement, so the slot sets the utilization. On the first
+placement of this outline the floorplan check read 65.9% at the start and
+67.0% placed (run record compact_closure). The check holds release 3.0 to
+67 +- 3% at the start and at most 72% placed. The 52% of the statement of
+work stays the target of the release 1.x and 2.0 outline, whose settings
+are unchanged. Taps, repair and the clock tree add 1 to 2 points after
+placement.
+
+Floorplan
+---------
+
+The data flow is release 1.x's, so the floorplan keeps its order.
+Samples enter on the horizontal notch edge and are written to the capture
+RAMs on the south edge. The basis generator reads them and feeds the lanes
+at the elbow. The lanes' results go west through the converter into the
+workspace on the west edge, the solve unit works between the workspace and
+the coefficient RAM in the northwest corner, and the coefficients leave on
+the vertical notch edge.
+
+=================================== ============================ ===============
+RAM                                 Place (lower left), orient   Pins face
+=================================== ============================ ===============
+``u_capture.u_ram_u``, ``_v``       132.12 and 157.48, 1.10 um,  the pair's
+(eastern pair)                      MY and R0                    channel
+``u_capture.u_ram_x``, ``_y``       43.57 and 68.93, 1.10 um,    the pair's
+(western pair)                      MY and R0                    channel
+``u_solve.u_workspace``             1.08, 31.34 um, MY           east
+``u_solve.u_coef_ram``              1.08, 119.33 um, MY          east
+=================================== ============================ ===============
+
+The eastern pair stands against the east edge and the western pair 2 um
+west of the notch line, as in release 1.x. Each pair faces its pins across
+a channel of 8.64 um instead of 12 um. The channel holds the 2 um halo of
+each RAM and 4.64 um of rows. In release 1.2 the cells with a pin on a
+capture pair's RAM pins take 38 um2 a pair (about 270 cells, ten of them
+buffers), and an allowance of five hold buffers (BUFx2, 0.073 um2) on each
+of the pair's 146 RAM inputs adds 53 um2. The rows must also take one
+spare group, 3.94 um long with two free sites on each side and a tap at
+each row end, so 4.64 um is the least row length that holds a group. The
+channel rows then hold 195 um2, about twice what the pin cells and the
+hold allowance need.
+
+The placement spreads the logic evenly at the placer's target density of
+0.72, against 0.70 for release 1.x. Cell area over the free rows of each
+quarter of the L, on the first placement (``scripts/floorplan_density.py``):
+
+============ ============= ============== ====== ============================
+Quarter      Free rows     Cell area      Fill   Largest units
+============ ============= ============== ====== ============================
+southeast    4,207 um2     2,481 um2      59.0%  basis generator 1,841 um2
+southwest    3,447 um2     2,039 um2      59.1%  lanes 0 and 1, 1,400 um2
+northwest    4,649 um2     2,718 um2      58.5%  solve unit 1,320 um2
+L            12,304 um2    7,238 um2      58.8%  release 1.2: 42.8%
+============ ============= ============== ====== ============================
+
+The busiest bins of 10 x 10 um reach 72.9% (x 20 to 30 um, y 40 to 50 um,
+beside the workspace) and 72.6% (x 40 to 50 um, y 40 to 50 um, above the
+western pair), against 71.3% in release 1.2. So the target density, not
+the floorplan, bounds the densest bins, and no region is fuller than the
+rest. Global routes of release 1.x used 11 to 16% of the M2 to M7
+resource, and the compact block's about 20%.
+
+Pins
+----
+
+The edges are release 1.x's. ``clk``, ``rst_n`` and the capture bus lie on
+the horizontal notch edge (y = 71.1 um) from the inner corner east, and the
+coefficient pins on the vertical notch edge (x = 87.65 um), both spread
+evenly on the track grid. The pin placer sets the ring input on the west
+edge and the ring output and scan ports on the south edge, within the same
+bands as in release 1.x. Every pin keeps its layer and size, and only its
+position changes.
+
+Clock tree
+----------
+
+The register tree of release 1.2 is one level deeper than release 1.1's,
+because the tree builder's clustering gave 376 leaf buffers against
+release 1.0's 295. Release 3.0 sizes the leaf clusters from the sinks of
+its own placement. The 8,517 ``clk`` sinks over 12,304 um2 of free rows
+are 0.69 sinks per um2, and 295 leaves would take 29 sinks each. With the
+builder's default limit (64 sinks) the leaves of release 1.2's outline
+were cut by their span, so the limit of sinks a leaf is set to 44, half
+again the mean, and the largest span is raised until the leaf count comes
+to about 295. Clock tree stages on the first placement of this outline
+gave:
+
+=============== =============== ============= ===================
+Sinks a leaf    Largest span    Leaf buffers  Levels
+=============== =============== ============= ===================
+30              20 um           412           7
+64              30 um           338           7
+40              30 um           327           6
+36              45 um           330           6
+40              60 um           308           6
+44              60 um           291           6
+=============== =============== ============= ===================
+
+Release 3.0 takes 44 sinks and 60 um (``COMPACT_CLOCK_CLUSTERING`` in
+``flow/compact.mk``).
+
+The RAM gates keep release 1.2's raise by one level once the tree is
+built. The aim is a ``clk`` insertion at SS of at most 282.5 ps, release
+1.1's, with the RAM pins within 15 ps of the register mean. It is the
+plan's aim, not a sign-off limit, and the closure record reports it beside
+release 1.2's.
+
+Spare cells
+-----------
+
+Release 3.0 carries release 1.2's 24 spare groups on the same grid of six
+columns and five rows, with the pitch scaled to 26.8 um (cells of 28.9 x
+28.0 um over the core). The spare flops of the four groups nearest the
+ring node, the mean place of the ``u_ring`` cells after the first global
+placement, take their clock from ``ring_clk`` leaves
+(``LAYOUT_SPARE_RING_GROUPS``), and the other 20 hang on ``clk`` leaves.
+No spare flop is on a chain. A later metal-only change on ``ring_clk``
+can then take a flop that is already on that tree.
+
+Power grid
+----------
+
+The straps and pitches are release 1.x's (section Power grid and IR drop),
+cut to the new L and stopped at the notch. The M5 strap offset is chosen
+again for the new RAM places, 4.044 um, 0.91 um clear of every RAM pin edge
+and of the notch. The IR analysis feeds the grid at the M9 supply pins
+with the RAM powers of the statement, 24 mW in all, which now sit on a
+fifth less area.
+
+Closure
+-------
+
+Release 1.2's stages run on the new floorplan, with signals on M1 to M7
+and M8 and M9 for power. Timing closes first. Leakage is then recovered by
+slack with Vt swaps alone, to a twin of the same footprint and pins, until
+the Vt mix holds. A resized cell would leave its routed wires off its new
+pins, so any downsizing belongs to the repair before routing. The
+recovery's margins are taken again from the gap between the flow's
+extraction and sign-off's on the first routed block of this outline, as
+for release 1.2 (run record compact_closure).
+
+What changes for the chip
+-------------------------
+
+=========================== ================================================
+Item                        Change from release 1.3
+=========================== ================================================
+outline                     175.3 x 142.2 um with the notch at x > 87.65,
+                            y > 71.1 um, 80% of release 1.x's rectangle
+pins                        same names, directions, layers and sizes on the
+                            same edges, at new positions
+LEF                         new outline and pins, so not a drop-in
+timing models, netlist,     new, from the new layout
+SPEF
+scan chains                 new chains of the new placement, spares on none
+spare cells                 four spare flops on ``ring_clk``, 20 on ``clk``
+ID, registers, function     release 1.3's (interface version 3)
+=========================== ================================================
+
+Verification of release 3.0
+---------------------------
+
+The bench's twelve runs pass on the RTL and on the synthesized and final
+netlists. Equivalence is proven between the final netlist and release
+1.3's RTL, and coverage and mutants run on the shared RTL as for the
+releases before. The own checks (scan shift, four-state reset, Vt mix and
+the layout with its pin edges and notch) run on the new block. The
+floorplan check is seen to fail on the placed block in an outline grown to
+release 1.x's die, where its utilization falls near 52%
+(``make compact-outline-check-fails``), and the source check on a copy
+with one RTL file changed (``make compact-sources-check-fails``).
