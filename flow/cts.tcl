@@ -18,7 +18,15 @@ set_wire_rc -clock -layer M5
 # leaves (40 ps, 24 sinks a leaf) took it to 279 ps but added some 450 hold
 # buffers, so the leaves keep the tools' settings.
 set clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R {*}$clock_tree_options
+#
+# A release may size the leaf clusters from its own sink density
+# (LAYOUT_CLOCK_CLUSTERING: sinks a leaf and largest span in um).
+set clustering {}
+if {[info exists ::env(LAYOUT_CLOCK_CLUSTERING)]} {
+    lassign $::env(LAYOUT_CLOCK_CLUSTERING) cluster_size cluster_span
+    set clustering [list -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_span]
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R {*}$clock_tree_options {*}$clustering
 report_cts -out_file $results_dir/reports/cts.rpt
 
 # RAM clock gates

@@ -14,6 +14,70 @@ proc to_dbu {value} {
     return [expr {round($value * $::dbu)}]
 }
 
+# Plain reset multiplexers
+#
+# Synthesis may build the test multiplexer of a reset synchronizer with
+# its consensus term, OA222 (t' + r)(t + q)(r + q) or AO222 tr + t'q + rq,
+# which reads the reset port once more. The port then reaches the domain
+# past the synchronizer flops, and sign-off's crossing check fails on it.
+# A release that sets LAYOUT_PLAIN_RESET_MUX takes the term out, since it
+# is redundant, and puts the two-term cell of the same family in its place.
+# The equivalence check proves the result.
+proc inverted_pair {first second} {
+    foreach {net other} [list $first $second $second $first] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+                if {[[[$iterm getInst] findITerm A] getNet] eq $other} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc plain_reset_muxes {} {
+    set replaced 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![string match u_rst_sync_* $name] || ![regexp {^(OA|AO)222x2_ASAP7_75t_(R|L|SL)$} $master -> family vt]} {
+            continue
+        }
+        set nets {}
+        foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        set a [list [dict get $nets A1] [dict get $nets A2]]
+        set b [list [dict get $nets B1] [dict get $nets B2]]
+        set c [list [dict get $nets C1] [dict get $nets C2]]
+        set consensus 0
+        foreach {a_select a_data} [concat $a [lreverse $a]] {
+            foreach {b_select b_data} [concat $b [lreverse $b]] {
+                if {[inverted_pair $a_select $b_select]
+                        && ([list $a_data $b_data] eq $c || [list $b_data $a_data] eq $c)} {
+                    set consensus 1
+                }
+            }
+        }
+        if {!$consensus} {
+            error "$name: $master is no multiplexer with its consensus term"
+        }
+        odb::dbInst_destroy $inst
+        set plain [odb::dbInst_create $::block [[ord::get_db] findMaster ${family}22x2_ASAP7_75t_$vt] $name]
+        foreach pin {A1 A2 B1 B2 Y} {
+            [$plain findITerm $pin] connect [dict get $nets $pin]
+        }
+        puts "floorplan: $name $master without its consensus term, now ${family}22x2_ASAP7_75t_$vt"
+        incr replaced
+    }
+    return $replaced
+}
+
+if {[info exists ::env(LAYOUT_PLAIN_RESET_MUX)] && $::env(LAYOUT_PLAIN_RESET_MUX)} {
+    puts "floorplan: [plain_reset_muxes] reset multiplexers made plain"
+}
+
 # Die and rows
 
 initialize_floorplan -site asap7sc7p5t \
@@ -66,7 +130,7 @@ foreach layer [$tech getLayers] {
 
 # Macros
 #
-# The capture pairs face each other across a 12 um pin channel. Sorted by
+# The capture pairs face each other across their pin channel. Sorted by
 # name the capture RAMs are u, v, x and y: u and v go east beside the basis
 # generator, x and y go just west of the notch line under the lanes, which
 # take the error x - y.
@@ -82,7 +146,6 @@ proc macros_of {master} {
 }
 
 set ram_width     16.72
-set channel_width 12.0
 set capture  [macros_of fakeram_256x64]
 set workspace [macros_of fakeram_256x128]
 set coef_ram [macros_of fakeram7_128x64]

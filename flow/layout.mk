@@ -22,7 +22,11 @@ LAYOUT_FINAL_GDS := $(LAYOUT_FINAL_DIR)/$(TOP).gds
 LAYOUT_ROUTED_PICTURE := $(LAYOUT_DIR)/layout_routed.png
 # The router's own settings come from tools/, which the top Makefile
 # includes after this file, so this list is expanded late.
-LAYOUT_COMMON = flow/setup.tcl flow/outline.tcl flow/scan_controls.sdc flow/layout.mk $(LAYOUT_TOOL_SETTINGS)
+LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_OUTLINE) flow/scan_controls.sdc flow/layout.mk $(LAYOUT_TOOL_SETTINGS)
+
+# Outline settings: release 1.x's, or a release's own
+LAYOUT_OUTLINE ?= flow/outline.tcl
+export LAYOUT_OUTLINE
 
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -42,7 +46,9 @@ LAYOUT_CORNER_LIBS := $(subst _SS_,_FF_,$(filter %_SS_nldm_211120.lib.gz %_SS_nl
 # Settings that reach the stages through the environment (the speed
 # grade's, and release 1.2's spare cells) are part of every digest, and
 # release 1.2's recovery margins part of the recovery's.
-LAYOUT_ENV_KEY = $(CORE_PERIOD_PS) $(LAYOUT_REPAIR_SLVT) $(LAYOUT_FAST_FLOPS)$(if $(LAYOUT_SPARES), $(LAYOUT_SPARES))
+LAYOUT_ENV_KEY = $(CORE_PERIOD_PS) $(LAYOUT_REPAIR_SLVT) $(LAYOUT_FAST_FLOPS)$(if $(LAYOUT_SPARES), $(LAYOUT_SPARES))$(if \
+    $(LAYOUT_SPARE_RING_GROUPS), ring spares $(LAYOUT_SPARE_RING_GROUPS))$(if $(LAYOUT_CLOCK_CLUSTERING), clustering $(LAYOUT_CLOCK_CLUSTERING))$(if \
+    $(LAYOUT_PLAIN_RESET_MUX), plain reset mux)
 LAYOUT_MARGIN_KEY = $(if $(LAYOUT_SETUP_MARGIN_PS)$(LAYOUT_HOLD_MARGIN_PS), margins $(LAYOUT_SETUP_MARGIN_PS) $(LAYOUT_HOLD_MARGIN_PS))
 
 define layout_digest
@@ -234,7 +240,7 @@ $(LAYOUT_ROUTED_PICTURE): $(LAYOUT_DIR)/final.sha256 flow/picture.tcl | $(LAYOUT
 # The second target feeds the check a placed DEF with one capture pin
 # moved off its edge, and passes only if the check fails on that pin.
 
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --outline flow/outline.tcl \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --outline $(LAYOUT_OUTLINE) \
     --start-def $(LAYOUT_DIR)/3_scan_swap.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
     $(if $(filter 1,$(LAYOUT_SPARES)),--spares 'spare_*')
 

@@ -3,7 +3,12 @@
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir  $::env(LAYOUT_RESULTS)
 set flow_dir     [file dirname [info script]]
-source [file join $flow_dir outline.tcl]
+# A release with an outline of its own names its settings in LAYOUT_OUTLINE
+set outline_file [file join $flow_dir outline.tcl]
+if {[info exists ::env(LAYOUT_OUTLINE)]} {
+    set outline_file $::env(LAYOUT_OUTLINE)
+}
+source $outline_file
 
 set_thread_count 8
 

@@ -28,11 +28,10 @@ dict for {kind master_name} $spare_group {
 
 # Grid
 #
-# A pitch near 30 um leaves no point of the core more than about 32 um
-# (Manhattan) from a group. Points in the notch are dropped, and a point
+# The pitch of the outline settings (30 um for release 1.x) leaves no
+# point of the core much further than that (Manhattan) from a group. Points in the notch are dropped, and a point
 # on a RAM or its keep-out takes the nearest free row within the search
 # radius.
-set spare_pitch 30.0
 set search_radius [expr {round(12.0 * $dbu)}]
 set macro_keepout [expr {round(2.0 * $dbu)}]
 set core [$block getCoreArea]
@@ -191,6 +190,50 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
 }
 if {!$groups} {
     error "spares: no group placed"
+}
+
+# Spare flops on ring_clk
+#
+# A release may put the spare flops of the groups nearest the ring node on
+# ring_clk (LAYOUT_SPARE_RING_GROUPS). A metal-only change can then take
+# a ring_clk register there without moving a clock pin across trees.
+set ring_groups 0
+if {[info exists ::env(LAYOUT_SPARE_RING_GROUPS)]} {
+    set ring_groups $::env(LAYOUT_SPARE_RING_GROUPS)
+}
+if {$ring_groups > 0} {
+    set ring_x 0.0
+    set ring_y 0.0
+    set ring_cells 0
+    foreach inst [$block getInsts] {
+        if {[string match u_ring.* [$inst getName]] && [$inst isPlaced]} {
+            set box [$inst getBBox]
+            set ring_x [expr {$ring_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set ring_y [expr {$ring_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr ring_cells
+        }
+    }
+    if {!$ring_cells} {
+        error "spares: no placed cell of u_ring to find the ring node by"
+    }
+    set ring_x [expr {$ring_x / $ring_cells}]
+    set ring_y [expr {$ring_y / $ring_cells}]
+    set by_distance {}
+    foreach name $flops {
+        set box [[$block findInst $name] getBBox]
+        lappend by_distance [list [expr {abs([$box xMin] - $ring_x) + abs([$box yMin] - $ring_y)}] $name]
+    }
+    set ring_clock_net [[$block findBTerm ring_clk] getNet]
+    set ring_flops {}
+    foreach entry [lrange [lsort -real -index 0 $by_distance] 0 [expr {$ring_groups - 1}]] {
+        set name [lindex $entry 1]
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $ring_clock_net
+        lappend ring_flops $name
+    }
+    puts [format "spares: ring node at (%.1f %.1f) um, flops on ring_clk: %s" \
+        [expr {$ring_x / $dbu}] [expr {$ring_y / $dbu}] [lsort $ring_flops]]
 }
 
 # The gates and tie nets are dont_touch, so that repair neither sizes nor

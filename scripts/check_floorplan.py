@@ -20,7 +20,6 @@ CORNER_REACH = 10.0
 SCAN_CHAINS = {**{k: "clk" for k in range(8)}, 8: "ring_clk"}
 TOP_SIGNAL_LAYER = 7
 RAM_HALO = 2.0
-PAIR_CHANNEL = 12.0
 NOTCH_GAP_MAX = 0.1
 SYNCHRONIZER = re.compile(r"(^|[./])u_(rst_)?sync_[^./]*[./]")
 DEF_WIRE_WORDS = {"NEW", "RECT", "VIRTUAL", "MASK", "TAPER", "TAPERRULE", "STYLE", "ROUTED", "FIXED",
@@ -263,7 +262,7 @@ def check_outline(check, layout, outline, sizes, start_layout):
                  % (100 * placed, 100 * float(outline["utilization_placed_max"])))
 
     # Nothing of the block in the notch
-    check.expect(any(covers(box, notch) for box in layout.placement_blockages),
+    check.expect(any(covers(box, notch, 1e-6) for box in layout.placement_blockages),
                  "no hard placement blockage covers the notch")
     shrunk = (notch[0] + NOTCH_GAP_MAX, notch[1] + NOTCH_GAP_MAX, notch[2], notch[3])
     for level in range(1, 10):
@@ -346,7 +345,7 @@ def check_macros(check, layout, outline, sizes):
             check.expect(left[1] == "MY" and right[1] == "R0",
                          "capture pair %s %s is %s %s, not MY R0" % (left[0], right[0], left[1], right[1]))
             channel = right[2][0] - left[2][2]
-            check.expect(abs(channel - PAIR_CHANNEL) < 0.5,
+            check.expect(abs(channel - float(outline["channel_width"])) < 0.5,
                          "capture pair %s %s has a %.2f um channel" % (left[0], right[0], channel))
             for name, _, box in pair:
                 check.expect(box[1] <= margin + 0.1, "capture RAM %s is not on the south edge" % name)

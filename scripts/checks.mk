@@ -157,7 +157,7 @@ check-vt-fails:
 
 # Floorplan targets on the final layout
 
-LAYOUT_CHECK = python3 scripts/check_floorplan.py --outline flow/outline.tcl --start-def $(FINAL_START_DEF) \
+LAYOUT_CHECK = python3 scripts/check_floorplan.py --outline $(LAYOUT_OUTLINE) --start-def $(FINAL_START_DEF) \
     $(addprefix --lef ,$(CHECK_LEFS)) --verdict check-layout $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') \
     $(LAYOUT_CHECK_ARGS)
 
