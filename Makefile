@@ -77,6 +77,7 @@ export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/power.mk
 -include flow/port_trace.mk
 -include flow/eco2.mk
+-include flow/compact.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
 	@test -n "$(LAYOUT_FLOORPLAN)" || { echo "flow/layout.mk gives no floorplan stage"; exit 1; }
@@ -151,29 +152,32 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 
 # CI
 #
-# The first steps run one after the other and build what both lanes
-# share (release 1.0's netlist and floorplan, the patched sources). Then
-# two lanes run side by side: release 1.2's layout through placement with
-# its checks, equivalence and the early check, followed by ECO 2's function
-# checks, unit benches and early check, and beside them the benches and
-# checks of the released levels. Each lane logs to build/ci and counts its
-# steps, and .ci/run calls make ci.
+# The first steps check the model and the generated cases. Then two lanes
+# run side by side, each with a build folder of its own, so that neither
+# rewrites a content stamp that the other reads. The layout lane, in the
+# build folder, takes release 3.0 through placement with its floorplan,
+# source and outline checks, the function checks with coverage and mutants
+# of the shared RTL, equivalence and the early check. The checks lane, in
+# $(CI_DIR)/checks, runs the unit benches and the lock, design and bench
+# checks of the released levels, and the early checks of those that CI
+# does not place. Each lane logs to build/ci and counts its steps, and
+# .ci/run calls make ci.
 #
-# ECO 2's steps go into the layout lane because it ends several minutes
-# ahead of the other. Release 1.2's assertion and port-trace steps run in
-# make signoff alone, since that release is signed off.
-CI_FIRST_STEPS := lint model-test cases-check floorplan eco-sources lp-sources grade-design eco2-sources
-CI_LAYOUT_STEPS := lp-place lp-function lp-floorplan-check lp-floorplan-check-fails lp-equiv lp-early \
-    function-eco2 eco2-unit-test early-eco2
-CI_CHECK_STEPS := unit-test eco-unit-test lp-unit-test function function-eco1 function-1229mhz \
-    early-synth early-eco1 early-1229mhz
+# Releases 1.2 and 1.3 keep only lock, design and bench here, like the
+# levels before them, since make signoff rebuilds and judges them whole.
+CI_FIRST_STEPS := lint model-test cases-check
+CI_LAYOUT_STEPS := compact-place compact-function compact-floorplan-check compact-floorplan-check-fails \
+    compact-outline-check-fails compact-sources-check-fails compact-equiv compact-early
+CI_CHECK_STEPS := unit-test eco-unit-test lp-unit-test eco2-unit-test function function-eco1 function-1229mhz \
+    function-lp function-eco2 early-synth early-eco1 early-1229mhz
 CI_DIR := $(BUILD)/ci
+CI_CHECKS_BUILD := $(CI_DIR)/checks
 
 define ci_lane
 	passed=0; failed=0; \
 	for step in $(1); do \
 	    echo "== $$step $$(date -u +%T)"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	    if $(MAKE) --no-print-directory $(3) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed $$failed" > $(CI_DIR)/$(2).count
 endef
@@ -182,7 +186,7 @@ ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@$(call ci_lane,$(CI_FIRST_STEPS),first)
 	@( $(call ci_lane,$(CI_LAYOUT_STEPS),layout) ) > $(CI_DIR)/layout.log 2>&1 & \
-	( $(call ci_lane,$(CI_CHECK_STEPS),checks) ) > $(CI_DIR)/checks.log 2>&1 & \
+	( $(call ci_lane,$(CI_CHECK_STEPS),checks,BUILD=$(CI_CHECKS_BUILD)) ) > $(CI_DIR)/checks.log 2>&1 & \
 	wait
 	@for lane in layout checks; do echo "==== lane $$lane"; cat $(CI_DIR)/$$lane.log; done
 	@passed=0; failed=0; \
@@ -195,50 +199,55 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Releases 1.0, 1.1, 2.0 and 1.2 as recorded
+# Releases 1.0, 1.1, 2.0, 1.2 and 1.3 as recorded
 #
 # Each rebuilds from its own scripts with the same final DEF and GDS,
 # byte for byte. The second target checks a copy whose ECO DEF has one
 # cell moved by a database unit, and passes only if the check fails.
 
-RELEASE_DIGESTS := eco/release_1_0.sha256 eco/release_1_1.sha256 eco/release_2_0.sha256 eco/release_1_2.sha256
+RELEASE_DIGESTS := eco/release_1_0.sha256 eco/release_1_1.sha256 eco/release_2_0.sha256 eco/release_1_2.sha256 \
+    eco/release_1_3.sha256
 release_digests_check = (cd $(1) && sha256sum --check --strict $(addprefix $(CURDIR)/,$(RELEASE_DIGESTS))) \
     || { echo "releases: the final DEF or GDS in $(1) differs from the recorded release"; exit 1; }
 
 .PHONY: release-digests release-digests-fails
 
-release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final
+release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final
 	$(call release_digests_check,$(BUILD))
 
-release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final
+release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final
 	rm -rf $(BUILD)/release_digests_fails
 	mkdir -p $(BUILD)/release_digests_fails/final $(BUILD)/release_digests_fails/eco1/final \
-	    $(BUILD)/release_digests_fails/grade_1229mhz/final $(BUILD)/release_digests_fails/lp/final
+	    $(BUILD)/release_digests_fails/grade_1229mhz/final $(BUILD)/release_digests_fails/lp/final \
+	    $(BUILD)/release_digests_fails/eco2/final
 	cp $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(BUILD)/release_digests_fails/final/
 	cp $(ECO_FINAL_GDS) $(BUILD)/release_digests_fails/eco1/final/
 	cp $(GRADE_DIR)/final/$(TOP).def $(GRADE_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/grade_1229mhz/final/
 	cp $(LP_DIR)/final/$(TOP).def $(LP_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/lp/final/
+	cp $(ECO2_FINAL_DEF) $(ECO2_FINAL_GDS) $(BUILD)/release_digests_fails/eco2/final/
 	python3 tests/cases/checks/def_nudge.py $(ECO_FINAL_DEF) $(BUILD)/release_digests_fails/eco1/final/$(TOP).def
 	( $(call release_digests_check,$(BUILD)/release_digests_fails) ) > $(BUILD)/release_digests_fails/check.log 2>&1; \
 	    status=$$?; cat $(BUILD)/release_digests_fails/check.log; \
 	    test $$status -ne 0 && grep -q 'eco1/final/$(TOP).def: FAILED' $(BUILD)/release_digests_fails/check.log
 
 # Sign-off: release 1.0's layout to GDS, ECO 1 on it, the 1228.8 MHz grade,
-# release 1.2 and ECO 2 on it, the sign-off command on all five levels,
-# then the project's own checks on the five blocks with the scan check's
-# failing copy on a used spare, release 1.2's assertion and port-trace
-# steps and ECO 2's, and ECO 2's faulty copies.
+# release 1.2 and ECO 2 on it, release 3.0, the sign-off command on all six
+# levels, then the project's own checks on the six blocks with the scan
+# check's failing copy on a used spare, release 1.2's assertion and
+# port-trace steps and ECO 2's, ECO 2's faulty copies, and release 3.0's
+# source, floorplan and outline checks.
 # It stops at the first that fails; SIGNOFF OPEN (every failure listed in
 # signoff/pending) goes on.
 
 signoff: final layout-reports eco-final eco-reports eco-frozen-check release-digests release-digests-fails \
     grade-layout-reports lp-layout-reports eco2-start-check eco2-start-check-fails eco2-final eco2-reports \
-    eco2-frozen-check eco2-frozen-check-fails
+    eco2-frozen-check eco2-frozen-check-fails compact-final compact-layout-reports
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_eco1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/grade_1229mhz $(SIGNOFF_ARGS)
 	signoff run signoff/$(LP_NAME).toml -D build=$(LP_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_eco2.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco2 $(SIGNOFF_ARGS)
+	signoff run signoff/$(COMPACT_NAME).toml -D build=$(COMPACT_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/compact $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-eco1
 	$(MAKE) --no-print-directory grade-own-checks
@@ -252,6 +261,11 @@ signoff: final layout-reports eco-final eco-reports eco-frozen-check release-dig
 	$(MAKE) --no-print-directory eco2-port-trace
 	$(MAKE) --no-print-directory eco2-port-trace-fails
 	$(MAKE) --no-print-directory eco2-faults
+	$(MAKE) --no-print-directory eco2-unit-faults
+	$(MAKE) --no-print-directory compact-own-checks
+	$(MAKE) --no-print-directory compact-sources-check-fails
+	$(MAKE) --no-print-directory compact-floorplan-check
+	$(MAKE) --no-print-directory compact-outline-check-fails
 
 FORCE:
 

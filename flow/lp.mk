@@ -15,7 +15,7 @@ LP_PATCH := eco/lp.patch
 LP_SOURCE_DIR := $(LP_DIR)/src
 LP_DESIGN := $(LP_DIR)/design.json
 
-.PHONY: lp-sources lp-unit-test lp-bench lp-signoff lp-own-checks lp-function lp-early lp-handoff
+.PHONY: lp-sources lp-unit-test lp-bench lp-signoff lp-own-checks lp-function lp-early lp-handoff function-lp
 
 # Sources: the ECO's copy with the change set on top
 
@@ -81,6 +81,11 @@ lp-early: $(LP_START)
 	$(LP_MAKE) place
 	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_CORES) -D build=$(LP_DIR) \
 	    --early $(LP_DIR)/layout/6_detail_place.def --out $(BUILD)/signoff/early_lp
+
+# Lock, design and bench of the released level, as CI runs them
+function-lp: $(LP_DESIGN)
+	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    -D build=$(LP_DIR) --out $(BUILD)/signoff/function_lp_released
 
 # The function checks of sign-off with coverage and mutants of release
 # 1.2's RTL, and the placement check on the placed DEF. The goals wait for
