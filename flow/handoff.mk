@@ -10,13 +10,21 @@
 # and release 1.2), the same views come from that level's own final stage,
 # with its core period in the environment, and the LEF is held to release
 # 1.1's in the parent build folder. With HANDOFF_ECO2 set they come from
-# ECO 2's block, release 1.3.
+# ECO 2's block, release 1.3. Release 3.0 (HANDOFF_COMPACT, laid out
+# afresh) has an outline of its own, and its LEF is held to release 1.3's
+# pins only.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
+
+ifdef HANDOFF_COMPACT
+ifndef LEVEL_AFRESH
+$(error HANDOFF_COMPACT is release 3.0's hand-off and needs LEVEL_AFRESH, as make compact-handoff sets)
+endif
+endif
 
 ifdef HANDOFF_ECO2
 # Release 1.3's views come from ECO 2's database, and its LEF is held to
@@ -49,11 +57,21 @@ HANDOFF_FINAL_DIR := $(LAYOUT_FINAL_DIR)
 HANDOFF_FINAL_DEF := $(LAYOUT_FINAL_DEF)
 HANDOFF_FINAL_NETLIST := $(LAYOUT_FINAL_NETLIST)
 
+ifdef HANDOFF_COMPACT
+# Release 3.0's pins are placed anew on its smaller L, so its SIZE,
+# outline, obstructions and pin positions differ from release 1.3's. The
+# pins must equal release 1.3's in name, direction, use, layer and shape
+# size. The abstract lists the pins in name order whatever their
+# placement, so their order is held too.
+HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/eco2/handoff/$(TOP).lef
+HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order --pins-may-move
+else
 # The grade's repairs may place SLVT cells, which add SLVTN and SLVTP
 # obstructions to the abstract. Those implant layers are listed, and every
 # other layer, the pins and their order must equal release 1.1's.
 HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/handoff/$(TOP).lef
 HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order --implants-may-differ
+endif
 
 ifndef CORE_PERIOD_PS
 $(error the hand-off of a level laid out afresh needs CORE_PERIOD_PS in the environment)
@@ -117,10 +135,10 @@ $(HANDOFF_VT_MIX): $(HANDOFF_FINAL_NETLIST) scripts/check_vt.py
 $(HANDOFF_WORK)/$(TOP).abstract.lef: $(HANDOFF_FINAL_ODB) flow/handoff_lef.tcl
 	$(call handoff_session,handoff_lef,lef,HANDOFF_RAW_LEF=$@)
 
-$(HANDOFF_LEF): $(HANDOFF_WORK)/$(TOP).abstract.lef flow/handoff_lef.py flow/outline.tcl
-	python3 flow/handoff_lef.py --raw $< --outline flow/outline.tcl --free-layer M9 --out $@
+$(HANDOFF_LEF): $(HANDOFF_WORK)/$(TOP).abstract.lef flow/handoff_lef.py $(LAYOUT_OUTLINE)
+	python3 flow/handoff_lef.py --raw $< --outline $(LAYOUT_OUTLINE) --free-layer M9 --out $@
 
-HANDOFF_LEF_CHECK = python3 flow/handoff_check_lef.py --def $(HANDOFF_FINAL_DEF) --outline flow/outline.tcl
+HANDOFF_LEF_CHECK = python3 flow/handoff_check_lef.py --def $(HANDOFF_FINAL_DEF) --outline $(LAYOUT_OUTLINE)
 
 # Release 1.0's LEF, from its own final database, and the comparison of
 # pins, outline and obstructions with it. The comparison must fail on a
@@ -144,11 +162,28 @@ endif
 handoff-lef-same: $(HANDOFF_LEF) $(HANDOFF_RELEASED_LEF)
 	$(HANDOFF_LEF_COMPARE) $(HANDOFF_RELEASED_LEF) $(HANDOFF_LEF)
 
+# Release 3.0's pins may move, so there the comparison must fail on a
+# renamed pin and on a resized one in place of the moved one.
+ifdef HANDOFF_COMPACT
+# A copy of the new LEF with one pin changed, and the line that the
+# comparison must print on it: case, FAIL line
+define handoff_lef_same_fails
+	python3 tests/cases/lef_$(1).py $(HANDOFF_LEF) $(HANDOFF_WORK)/$(1).lef
+	$(HANDOFF_LEF_COMPARE) $(HANDOFF_RELEASED_LEF) $(HANDOFF_WORK)/$(1).lef \
+	    > $(HANDOFF_WORK)/$(1).log; status=$$?; cat $(HANDOFF_WORK)/$(1).log; \
+	    test $$status -eq 1 && grep -q '^FAIL $(2)' $(HANDOFF_WORK)/$(1).log
+endef
+
+handoff-lef-same-fails: $(HANDOFF_LEF) $(HANDOFF_RELEASED_LEF)
+	$(call handoff_lef_same_fails,pin_renamed,pin coef_valid is missing)
+	$(call handoff_lef_same_fails,pin_resized,pin coef_valid differs in layer or shape size)
+else
 handoff-lef-same-fails: $(HANDOFF_LEF) $(HANDOFF_RELEASED_LEF)
 	python3 tests/cases/lef_pin_moved.py $(HANDOFF_LEF) $(HANDOFF_WORK)/pin_moved.lef
 	$(HANDOFF_LEF_COMPARE) $(HANDOFF_RELEASED_LEF) $(HANDOFF_WORK)/pin_moved.lef \
 	    > $(HANDOFF_WORK)/pin_moved.log; status=$$?; cat $(HANDOFF_WORK)/pin_moved.log; \
 	    test $$status -eq 1 && grep -q '^FAIL pin coef_valid' $(HANDOFF_WORK)/pin_moved.log
+endif
 
 handoff-lef-check: $(HANDOFF_LEF)
 	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_LEF)

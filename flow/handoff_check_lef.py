@@ -141,7 +141,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
-    parser.add_argument("--outline", required=True, help="flow/outline.tcl")
+    parser.add_argument("--outline", required=True, help="outline settings of the level (flow/outline.tcl or its own)")
     args = parser.parse_args()
 
     outline = read_outline(args.outline)

@@ -34,7 +34,7 @@ def number(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--raw", required=True, help="abstract LEF as the router wrote it")
-    parser.add_argument("--outline", required=True, help="flow/outline.tcl")
+    parser.add_argument("--outline", required=True, help="outline settings of the level (flow/outline.tcl or its own)")
     parser.add_argument("--free-layer", action="append", default=[],
                         help="layer that keeps no obstruction, because only supply pins lie on it")
     parser.add_argument("--out", required=True)
