@@ -130,6 +130,34 @@ eco2-faults: $(ECO2_DESIGN)
 	done; \
 	test $$failed -eq 0
 
+# Three of the faulty copies are also listed with a unit bench that finds
+# them: each such bench must fail in that copy, with the README's messages
+# where it gives any.
+ECO2_UNIT_FAULTS := coef_wait_other_bit:dpd_ring_tb coef_wait_not_crossed:dpd_cdc_tb id_version_2:dpd_ring_tb
+
+.PHONY: eco2-unit-faults
+eco2-unit-faults: $(ECO2_DESIGN)
+	@failed=0; \
+	for entry in $(ECO2_UNIT_FAULTS); do \
+	    case=$${entry%%:*}; bench=$${entry#*:}; folder=$(ECO2_FAULT_DIR)/unit_$$case; \
+	    rm -rf $$folder; mkdir -p $$folder/src; \
+	    cp -r $(addprefix $(ECO2_SOURCE_DIR)/,design.json model rtl tb tests) $$folder/src/; \
+	    ln -sfn $(CURDIR)/tools $$folder/src/tools; \
+	    patch -p1 -s -d $$folder/src --no-backup-if-mismatch < $(ECO2_FAULT_CASES)/$$case.patch || exit 1; \
+	    bash $$folder/src/tb/unit/run_control.sh > $$folder/unit.log 2>&1; \
+	    cat $$folder/src/build/control/unit/$$bench*.log > $$folder/$$bench.log 2>/dev/null; \
+	    if grep -q "^FAIL  $$bench" $$folder/unit.log \
+	            && python3 scripts/case_messages.py --unit $(ECO2_FAULT_CASES)/README.rst $$case.patch $$bench \
+	                $$folder/$$bench.log > $$folder/messages.txt; then \
+	        echo "eco2 unit faults: $$bench fails on $$case"; \
+	    else \
+	        echo "eco2 unit faults: $$bench does not fail as listed on $$case (log $$folder/unit.log)"; \
+	        failed=1; \
+	    fi; \
+	    sed 's/^/    /' $$folder/messages.txt 2>/dev/null; \
+	done; \
+	test $$failed -eq 0
+
 -include flow/eco2_layout.mk
 
 # The synthesis rules name the layout's mapped logic, so they come last

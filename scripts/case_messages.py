@@ -48,6 +48,8 @@ def main():
     parser.add_argument("patch", help="file name of the patch, as the table gives it")
     parser.add_argument("run", help="bench run whose messages apply")
     parser.add_argument("log", type=Path)
+    parser.add_argument("--unit", action="store_true",
+                        help="RUN is a unit bench, named without the word run; it may list no message")
     arguments = parser.parse_args()
 
     try:
@@ -63,10 +65,25 @@ def main():
     # The last column holds the finders, one a segment: ``RUN`` run, every
     # bench run or a unit bench, each with its messages in double quotes
     messages = []
+    named = False
     for segment in found[0][-1].split(";"):
+        if arguments.unit:
+            match = re.match(r"\s*``([\w.]+)``(?! run)(.*)", segment)
+            if match and match.group(1) == arguments.run:
+                named = True
+                messages += re.findall(r'"([^"]+)"', match.group(2))
+            continue
         match = re.match(r"\s*(?:``([\w.]+)`` run|(every bench run))\s*:(.*)", segment)
         if match and (match.group(1) == arguments.run or match.group(2)):
             messages += re.findall(r'"([^"]+)"', match.group(3))
+    if arguments.unit and not named:
+        print("case messages: %s does not name the unit bench %s for %s" % (
+            arguments.readme, arguments.run, arguments.patch))
+        return 1
+    if arguments.unit and not messages:
+        print("case messages: %s lists no message of %s for %s, so only its failure counts" % (
+            arguments.readme, arguments.run, arguments.patch))
+        return 0
     if not messages:
         print("case messages: %s gives no message of the %s run for %s" % (
             arguments.readme, arguments.run, arguments.patch))
