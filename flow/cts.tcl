@@ -20,11 +20,15 @@ set_wire_rc -clock -layer M5
 set clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 #
 # A release may size the leaf clusters from its own sink density
-# (LAYOUT_CLOCK_CLUSTERING: sinks a leaf and largest span in um).
+# (LAYOUT_CLOCK_CLUSTERING: sinks a leaf, largest span in um and, where
+# given, the buffer that drives a leaf).
 set clustering {}
 if {[info exists ::env(LAYOUT_CLOCK_CLUSTERING)]} {
-    lassign $::env(LAYOUT_CLOCK_CLUSTERING) cluster_size cluster_span
+    lassign $::env(LAYOUT_CLOCK_CLUSTERING) cluster_size cluster_span cluster_buffer
     set clustering [list -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_span]
+    if {$cluster_buffer ne ""} {
+        lappend clustering -sink_clustering_buffer $cluster_buffer
+    }
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R {*}$clock_tree_options {*}$clustering
 report_cts -out_file $results_dir/reports/cts.rpt
