@@ -93,7 +93,7 @@ def main():
     # bench's notes may name the same case
     try:
         failures = [line.strip() for line in arguments.log.read_text(errors="replace").splitlines()
-                    if re.search(r"BENCH FAIL|%Error", line)]
+                    if re.search(r"BENCH FAIL|%Error|\bERROR\b", line)]
     except OSError as error:
         print("case messages: %s" % error)
         return 1
