@@ -1805,23 +1805,23 @@ hold allowance need.
 
 The placement spreads the logic evenly at the placer's target density of
 0.72, against 0.70 for release 1.x. Cell area over the free rows of each
-quarter of the L, on the first placement (``scripts/floorplan_density.py``):
+quarter of the L, on the placement of record (``scripts/floorplan_density.py``):
 
 ============ ============= ============== ====== ============================
 Quarter      Free rows     Cell area      Fill   Largest units
 ============ ============= ============== ====== ============================
-southeast    4,207 um2     2,481 um2      59.0%  basis generator 1,841 um2
-southwest    3,447 um2     2,039 um2      59.1%  lanes 0 and 1, 1,400 um2
-northwest    4,649 um2     2,718 um2      58.5%  solve unit 1,320 um2
+southeast    4,207 um2     2,474 um2      58.8%  basis generator 1,838 um2
+southwest    3,447 um2     2,040 um2      59.2%  lanes 1 and 2, 1,402 um2
+northwest    4,649 um2     2,724 um2      58.6%  solve unit 1,320 um2
 L            12,304 um2    7,238 um2      58.8%  release 1.2: 42.8%
 ============ ============= ============== ====== ============================
 
-The busiest bins of 10 x 10 um reach 72.9% (x 20 to 30 um, y 40 to 50 um,
-beside the workspace) and 72.6% (x 40 to 50 um, y 40 to 50 um, above the
-western pair), against 71.3% in release 1.2. So the target density, not
-the floorplan, bounds the densest bins, and no region is fuller than the
-rest. Global routes of release 1.x used 11 to 16% of the M2 to M7
-resource, and the compact block's about 20%.
+The busiest bins of 10 x 10 um reach 74.9% (x 100 to 110 um, y 10 to
+20 um) and 74.0% (x 100 to 110 um, y 40 to 50 um), both in the basis
+generator between the two capture pairs, against 71.3% in release 1.2.
+The rest of the densest bins lie near 72%, the target, so no region is
+much fuller than the others. Global routes of release 1.x used 11 to 16%
+of the M2 to M7 resource, and the compact block's about 20%.
 
 Pins
 ----
@@ -1843,24 +1843,26 @@ release 1.0's 295. Release 3.0 sizes the leaf clusters from the sinks of
 its own placement. The 8,517 ``clk`` sinks over 12,304 um2 of free rows
 are 0.69 sinks per um2, and 295 leaves would take 29 sinks each. With the
 builder's default limit (64 sinks) the leaves of release 1.2's outline
-were cut by their span, so the limit of sinks a leaf is set to 44, half
-again the mean, and the largest span is raised until the leaf count comes
-to about 295. Clock tree stages on the first placement of this outline
-gave:
+were cut by their span. Clock tree stages on the placement of this
+outline gave:
 
-=============== =============== ============= ===================
-Sinks a leaf    Largest span    Leaf buffers  Levels
-=============== =============== ============= ===================
-30              20 um           412           7
-64              30 um           338           7
-40              30 um           327           6
-36              45 um           330           6
-40              60 um           308           6
-44              60 um           291           6
-=============== =============== ============= ===================
+=============== =============== =============== ============= ==========
+Sinks a leaf    Largest span    Leaf driver     Leaf buffers  Levels
+=============== =============== =============== ============= ==========
+44              60 um           builder's       354           6
+48              80 um           builder's       327           7
+56              90 um           builder's       350           7
+44              60 um           BUFx12f         266           7
+44              60 um           BUFx16f         243           6
+36              60 um           BUFx16f         287           6
+=============== =============== =============== ============= ==========
 
-Release 3.0 takes 44 sinks and 60 um (``COMPACT_CLOCK_CLUSTERING`` in
-``flow/compact.mk``).
+With its own choice of driver the builder filled most leaves with 20 to
+28 sinks, whatever the limits, because the driver that it chose in rows
+59% full met the 50 ps slew aim only with that load. A BUFx16f driver
+fills each leaf to the limit, so the limit sets the count. At 36 sinks,
+1.25 times the mean of 29, the count is 287. Release 3.0 takes 36 sinks,
+60 um and BUFx16f (``COMPACT_CLOCK_CLUSTERING`` in ``flow/compact.mk``).
 
 The RAM gates keep release 1.2's raise by one level once the tree is
 built. The aim is a ``clk`` insertion at SS of at most 282.5 ps, release
