@@ -17,7 +17,10 @@ POWER_CORE_PERIOD_PS ?= $(or $(CORE_PERIOD_PS),1000)
 # IDLE window: clk at 1.0 ns, ring_clk at 5.0 ns
 POWER_IDLE_START_NS ?= 5000.25
 POWER_IDLE_NS ?= 20000
-POWER_IDLE_ARGS = +period_ns=1.0 +ring_period_ns=5.0 +window_start_ns=$(POWER_IDLE_START_NS) +window_ns=$(POWER_IDLE_NS)
+# ID as read in IDLE: interface version 2 unless given (bd030003 for 3)
+POWER_IDLE_ID ?=
+POWER_IDLE_ARGS = +period_ns=1.0 +ring_period_ns=5.0 +window_start_ns=$(POWER_IDLE_START_NS) +window_ns=$(POWER_IDLE_NS) \
+    $(if $(POWER_IDLE_ID),+id=$(POWER_IDLE_ID))
 
 # The locked bench's workload run, as sign-off runs it
 POWER_WORKLOAD_ARGS = +test=workload +period_ns=1 +cases=$(POWER_CASES)
