@@ -27,6 +27,20 @@ babbitt_dpd_1229mhz,setup_slack_ns,0.002765
 babbitt_dpd_1229mhz,synth_cells,46347
 babbitt_dpd_1229mhz,timed_endpoints,37138
 babbitt_dpd_1229mhz,wire_length_um,253144
+babbitt_dpd_compact,bench_update_cycles,32587
+babbitt_dpd_compact,cell_area_um2,7633.37
+babbitt_dpd_compact,core_area_um2,24213.1
+babbitt_dpd_compact,die_area_um2,24927.7
+babbitt_dpd_compact,excepted_endpoints,2464
+babbitt_dpd_compact,exceptions,16
+babbitt_dpd_compact,hold_slack_ns,0.012778
+babbitt_dpd_compact,max_delays_ns,1
+babbitt_dpd_compact,period_ns,1
+babbitt_dpd_compact,power_mw,45.9627
+babbitt_dpd_compact,setup_slack_ns,0.010713
+babbitt_dpd_compact,synth_cells,44365
+babbitt_dpd_compact,timed_endpoints,37163
+babbitt_dpd_compact,wire_length_um,251235
 babbitt_dpd_eco1,bench_update_cycles,32587
 babbitt_dpd_eco1,cell_area_um2,7578.2
 babbitt_dpd_eco1,core_area_um2,30350
