@@ -265,6 +265,7 @@ signoff: final layout-reports eco-final eco-reports eco-frozen-check release-dig
 	$(MAKE) --no-print-directory compact-own-checks
 	$(MAKE) --no-print-directory compact-sources-check-fails
 	$(MAKE) --no-print-directory compact-floorplan-check
+	$(MAKE) --no-print-directory compact-floorplan-check-fails
 	$(MAKE) --no-print-directory compact-outline-check-fails
 
 FORCE:
