@@ -10,8 +10,8 @@ controller in a loop by an 8-bit register ring. The ports and registers are
 given in the Babbitt-DPD interface description and the arithmetic in the
 Babbitt-DPD specification. Every figure below is measured on the
 signed-off block of release 1.1 and names its run record in runs/, unless
-it names release 1.0 or stands in the sections on releases 1.2, 1.3 and
-2.0.
+it names release 1.0 or stands in the sections on releases 1.2, 1.3, 2.0
+and 3.0.
 
 Release 1.1
 ===========
@@ -26,6 +26,99 @@ netlist, SPEF and SDC are new, from the ECO's database, and the scan
 chains are longer (section Clocks). A chip integrated with release 1.0's
 views swaps in release 1.1's files and needs no other change. Software
 tells the versions apart by the version field of ID.
+
+
+Release 3.0, compact derivative
+===============================
+
+Release 3.0 is release 1.3's function in a slot a fifth smaller. Its RTL,
+interface version 3 (ID 0xBD0300LL), registers, constraints and timing
+arcs are release 1.3's, but the block was laid out afresh, so the outline,
+the pin positions, the timing views, the netlist, the SPEF and the scan
+chains are all new. It is not a drop-in for release 1.x: a chip floorplan
+for release 3.0 takes its own LEF. The figures come from release 3.0's
+sign-off run and records (run records compact_closure and release_3_0).
+
+Outline and pins
+----------------
+
+The die is 175.3 x 142.2 um, release 1.x's scaled by 0.894 each way,
+with the notch at x > 87.65 um and y > 71.1 um. The LEF gives ``SIZE 175.3
+BY 142.2`` and the L as an OVERLAP polygon::
+
+    POLYGON 0 0 175.3 0 175.3 71.1 87.65 71.1 87.65 142.2 0 142.2 ;
+
+The notch holds no rows, cells, wires, straps, obstructions or pins, as in
+release 1.x. Every pin keeps its name, direction, layer and size, and its
+edge, so only the positions move (196 of 216 signal pins). The hand-off
+comparison with release 1.3's LEF checks exactly that. The supply pins are
+16 M9 straps a net, 1.6 um wide, against 18 in release 1.x.
+
+======================= ============ ======= ========================================
+Pins                    Edge         Layer   Centres along the edge
+======================= ============ ======= ========================================
+``clk``, ``rst_n``,     horizontal   M5      x = 89.15 um (``clk``) to 172.19 um
+``cap_*``               notch edge,
+                        y = 71.1 um
+``coef_*``              vertical     M4      y = 73.12 um (``coef_ready``) to
+                        notch edge,          138.92 um
+                        x = 87.65 um
+``ring_clk``,           west         M4      y = 29.00 to 29.96 um
+``ring_rst_n``,
+``ring_in_*``
+``ring_out_*``,         south        M5      x = 13.16 (``ring_out_valid``) to
+``scan_*``,                                  39.95 um
+``test_mode``
+======================= ============ ======= ========================================
+
+Figures beside release 1.3
+--------------------------
+
+======================== ================================================= ==============================
+Item                     Release 3.0                                       Release 1.3
+======================== ================================================= ==============================
+die, L-shaped core       24,928 um2, core L 18,015 um2                     31,164 um2, 22,611 um2
+utilization over the L   68.2% final                                       54.4%
+power, TT workload       46.0 mW (estimate)                                45.6 mW
+power in IDLE, TT        3.3 mW + 24 mW for the RAMs                       3.2 mW (release 1.2)
+static drop              0.65% VDD, 0.68% VSS from the M9 pins (estimate)  0.68%
+SS leakage, cells        152.0 uW (RVT 93.2%, LVT 6.8%, no SLVT)           147.6 uW
+clk mean arrival         249 ps at SS, 135 ps at FF                        289 ps, 156 ps
+ring_clk mean arrival    151 ps at SS, 81 ps at FF                         124 ps, 68 ps
+port registers           within 11.6 ps of the mean arrival                6.9 ps
+scan chains 0 to 7       1,060 flops, chains 1, 3, 5 and 7 1,061           1,060 and 1,061
+scan chain 8             554 flops on ring_clk                             554
+spare cells              24 groups, 240 cells, all free                    21 in use
+======================== ================================================= ==============================
+
+The power grid feeds the same current into a fifth less area, and the
+static drop inside the block stayed under 0.7%. The chip grid's share
+above the M9 straps should be estimated again for the new strap count.
+
+Timing views and files
+----------------------
+
+``make handoff`` writes release 3.0's views to ``build/compact/handoff/``:
+the LEF, ``babbitt_dpd_ss.lib`` and ``babbitt_dpd_ff.lib`` (one corner a
+session), ``babbitt_dpd_ss.spef`` and ``babbitt_dpd_ff.spef``, the netlist
+``babbitt_dpd.v``, the DEF and GDS, the stand-alone mode files
+``babbitt_dpd_func.sdc`` and ``babbitt_dpd_shift.sdc`` beside the kept
+constraints, and the Vt-mix report. The port budgets are release 1.3's
+(cap 400 ps, coef 450 ps, ring 2.25 ns), but the clock arrivals are
+lower, so a top that balanced its clock against release 1.x's views must
+be balanced again with release 3.0's.
+
+Scan and spares
+---------------
+
+The chains are new: their lengths equal release 1.3's, but their order
+follows the new placement, so a chip's scan patterns must be generated
+from release 3.0's netlist. None of the 24 spare flops is on a chain.
+The four spare flops nearest the ring node, ``spare_2_0_sdfh_0``,
+``spare_2_1_sdfh_0``, ``spare_3_0_sdfh_0`` and ``spare_3_1_sdfh_0``, hang
+on ``ring_clk`` leaves, and the other 20 on ``clk`` leaves. A later
+metal-only change can take a ``ring_clk`` register on one of these
+without moving a clock pin between trees.
 
 
 Release 1.3, metal-only ECO 2

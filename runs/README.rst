@@ -446,6 +446,29 @@ stage gives no such figure.
        (30), nothing open, lock compared; own checks on the five blocks;
        four releases' digests equal; hand-off views of 1.3 built and
        checked; DRC draws seed 2 and 3 pass; 127 minutes
+   * - compact_closure
+     - 0700470
+     - release 3.0, sign-off
+     - +10.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 12,287
+     - third full run in the compact slot: 287 leaf buffers with BUFx16f
+       leaf drivers, clk 273.2 ps at SS, RAM pins 27.4 ps ahead; the first
+       failed crossings on a consensus term in the reset multiplexer;
+       SIGNOFF PASS babbitt_dpd_compact (28), recorded; 45.96 mW
+   * - ci_compact
+     - cec711e
+     - CI, release 3.0 in the layout lane, lanes in own folders
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23 of 23 steps in 15.7 minutes, beside sign-off runs
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the

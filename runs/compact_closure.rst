@@ -35,7 +35,7 @@ On a copy of the outline grown to release 1.x's die the same block reads
 near 52% and the check fails on the start's bounds
 (``make compact-outline-check-fails``)::
 
-    FAIL starting utilization 52.0% over the L is outside 67 +- 3%
+    FAIL starting utilization 52.5% over the L is outside 67 +- 3%
 
 The placement's quarters are 58.6 to 59.2% full over their free rows, and
 the busiest bins of 10 x 10 um reach 74.9% in the basis generator
