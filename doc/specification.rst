@@ -1810,17 +1810,18 @@ quarter of the L, on the placement of record (``scripts/floorplan_density.py``):
 ============ ============= ============== ====== ============================
 Quarter      Free rows     Cell area      Fill   Largest units
 ============ ============= ============== ====== ============================
-southeast    4,207 um2     2,474 um2      58.8%  basis generator 1,838 um2
-southwest    3,447 um2     2,040 um2      59.2%  lanes 1 and 2, 1,402 um2
-northwest    4,649 um2     2,724 um2      58.6%  solve unit 1,320 um2
-L            12,304 um2    7,238 um2      58.8%  release 1.2: 42.8%
+southeast    4,207 um2     2,569 um2      61.1%  basis generator 1,839 um2
+southwest    3,447 um2     2,117 um2      61.4%  lanes 1 and 2, 1,402 um2
+northwest    4,649 um2     2,806 um2      60.3%  solve unit 1,322 um2
+L            12,304 um2    7,492 um2      60.9%  release 1.2: 44.4%
 ============ ============= ============== ====== ============================
 
 The busiest bins of 10 x 10 um reach 74.9% (x 100 to 110 um, y 10 to
-20 um) and 74.0% (x 100 to 110 um, y 40 to 50 um), both in the basis
-generator between the two capture pairs, against 71.3% in release 1.2.
-The rest of the densest bins lie near 72%, the target, so no region is
-much fuller than the others. Global routes of release 1.x used 11 to 16%
+20 um, in the basis generator between the capture pairs), 74.8% (above
+the eastern pair) and 74.6% (above the western pair), against 72.5% in
+release 1.2. Each lies a few points over the placer's target, so no region
+is much fuller than the others. After the clock tree, repair and
+recovery the L is 62.7% full, and its busiest bin 77.9%. Global routes of release 1.x used 11 to 16%
 of the M2 to M7 resource, and the compact block's about 20%.
 
 Pins
@@ -1859,7 +1860,7 @@ Sinks a leaf    Largest span    Leaf driver     Leaf buffers  Levels
 
 With its own choice of driver the builder filled most leaves with 20 to
 28 sinks, whatever the limits, because the driver that it chose in rows
-59% full met the 50 ps slew aim only with that load. A BUFx16f driver
+61% full met the 50 ps slew aim only with that load. A BUFx16f driver
 fills each leaf to the limit, so the limit sets the count. At 36 sinks,
 1.25 times the mean of 29, the count is 287. Release 3.0 takes 36 sinks,
 60 um and BUFx16f (``COMPACT_CLOCK_CLUSTERING`` in ``flow/compact.mk``).

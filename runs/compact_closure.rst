@@ -20,6 +20,14 @@ registers, with 6,565.9 um2 of standard cells by the Liberty areas
 (release 1.2's synthesis: 44,368 and 9,048). The estimate met 1000 ps with
 18 ps to spare, on a lane accumulate as in release 1.2.
 
+Cells and area (standard cells by their Liberty areas, taps and fill
+apart; the design area adds taps and the 4,574.6 um2 of RAMs)::
+
+                      release 1.3               release 3.0
+    synthesis         44,365 cells, 6,565.9     44,365 cells, 6,565.9 um2 (the same sources)
+    placement         48,354 placed in 1.2      46,458 cells, 7,413.3 um2, design area 12,067 um2
+    final             48,354, 7,624.6 um2       48,035 cells, 7,633.4 um2, design area 12,287 um2
+
 Floorplan and placement
 -----------------------
 
@@ -37,10 +45,12 @@ near 52% and the check fails on the start's bounds
 
     FAIL starting utilization 52.5% over the L is outside 67 +- 3%
 
-The placement's quarters are 58.6 to 59.2% full over their free rows, and
-the busiest bins of 10 x 10 um reach 74.9% in the basis generator
-(``scripts/floorplan_density.py``; the table is in the specification's
-section on release 3.0). Spare groups: 24 on a grid of 5 x 6 cells of
+The placement's quarters are 60.3 to 61.4% full over their free rows
+(60.9% over the L, against 44.4% in release 1.2), and the busiest bins of
+10 x 10 um reach 74.9% in the basis generator (72.5% in release 1.2). The
+final block is 62.7% full outside the RAMs and their halos, with its
+busiest bin at 77.9% (``scripts/floorplan_density.py``; the table is in
+the specification's section on release 3.0). Spare groups: 24 on a grid of 5 x 6 cells of
 28.9 x 28.0 um. The ring node's cells lie around (40.3, 80.3) um, and the
 four spare flops nearest it take ``ring_clk``::
 
@@ -96,7 +106,7 @@ netlist against the synthesized one and the RTL.
 The second run, with the plain multiplexer, placed the cells a little
 differently, and the same clustering gave 354 leaf buffers where the first
 placement had given 291. Its leaves held 20 to 28 sinks each, well under
-the limit of 44, because the drivers that the builder chose in rows 59%
+the limit of 44, because the drivers that the builder chose in rows 61%
 full met the 50 ps slew aim only with that load. Trials of the clock tree
 stage on the second placement (scratch sessions of ``flow/cts.tcl``)::
 

@@ -87,7 +87,7 @@ def main():
 
     used = defaultdict(lambda: defaultdict(float))
     bin_used = defaultdict(float)
-    pattern = re.compile(r"^\s*- (\S+) (\S+)(?: \+ \w+)* \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", re.M)
+    pattern = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+| \+ \w+)* \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", re.M)
     for match in pattern.finditer(section(text, "COMPONENTS")):
         name, master = match.group(1), match.group(2)
         if master.startswith("fakeram") or master.startswith(FILL_MASTERS):
