@@ -23,10 +23,10 @@ registers, with 6,565.9 um2 of standard cells by the Liberty areas
 Cells and area (standard cells by their Liberty areas, taps and fill
 apart; the design area adds taps and the 4,574.6 um2 of RAMs)::
 
-                      release 1.3               release 3.0
-    synthesis         44,365 cells, 6,565.9     44,365 cells, 6,565.9 um2 (the same sources)
-    placement         48,354 placed in 1.2      46,458 cells, 7,413.3 um2, design area 12,067 um2
-    final             48,354, 7,624.6 um2       48,035 cells, 7,633.4 um2, design area 12,287 um2
+                      release 1.3                       release 3.0
+    synthesis         44,365 cells (eco2-synth)         44,365 cells, 6,565.9 um2
+    placement         - (release 1.2's block)           46,458 cells, 7,413.3 um2, design area 12,067 um2
+    final             48,354 cells, 7,624.6 um2         48,035 cells, 7,633.4 um2, design area 12,287 um2
 
 Floorplan and placement
 -----------------------
