@@ -1821,7 +1821,14 @@ The busiest bins of 10 x 10 um reach 74.9% (x 100 to 110 um, y 10 to
 the eastern pair) and 74.6% (above the western pair), against 72.5% in
 release 1.2. Each lies a few points over the placer's target, so no region
 is much fuller than the others. After the clock tree, repair and
-recovery the L is 62.7% full, and its busiest bin 77.9%. Global routes of release 1.x used 11 to 16%
+recovery the L is 62.7% full, and its busiest bin 77.9%.
+
+.. image:: layout_placed_compact.png
+   :width: 400
+
+The placement of record (run record compact_closure), with the workspace
+and coefficient RAMs on the west edge, the capture pairs on the south edge
+and the notch in the northeast. Global routes of release 1.x used 11 to 16%
 of the M2 to M7 resource, and the compact block's about 20%.
 
 Pins
