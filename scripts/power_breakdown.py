@@ -49,7 +49,10 @@ def read_table(path):
                 power = [float(fields[i]) for i in index[2:]]
             except ValueError:
                 raise InputError("%s:%d: unparsed power %r" % (path, number, fields[2:])) from None
-            if not name or not cell or not all(math.isfinite(value) and value >= 0 for value in power):
+            # Internal power may be a little negative where a cell's
+            # Liberty tables give back energy on some arcs
+            if not name or not cell or not all(math.isfinite(value) for value in power) \
+                    or min(power[1:]) < 0:
                 raise InputError("%s:%d: unparsed line %r" % (path, number, line.strip()))
             if abs(sum(power[:3]) - power[3]) > 1e-12 + 1e-6 * power[3]:
                 raise InputError("%s:%d: total %g is not the sum of its parts" % (path, number, power[3]))
