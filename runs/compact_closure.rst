@@ -255,6 +255,15 @@ extraction::
         POWER_SIGNOFF_TABLE=build/signoff/compact_third/power/instances.tsv
     POWER instances 214660 internal 1.958 mW switching 0.563 mW leakage 0.785 mW total 3.307 mW
 
+Against release 1.2's 3.198 mW, the clock tree draws 1.029 mW (0.93 mW)
+and the ungated units as before: sequencer 0.555 mW, crossing 0.344 mW,
+coefficient output 0.297 mW, capture input registers 0.172 mW, ring node
+0.079 mW. The RAM clock pins see no edge in the window. The same method
+on the workload gave 21.932 mW of cells and RAM views against sign-off's
+21.963 mW. Its first run stopped on a negative internal power of
+-5.9e-16 W in sign-off's table, which ``scripts/power_breakdown.py`` now
+reads (d340e43); the check still fails on its two bad copies.
+
 The own checks passed 4 of 4 on the final block (``make
 compact-own-checks``)::
 
