@@ -384,7 +384,9 @@ Version     Release Registers
 2           1.1,    ID reads 0xBD0200LL. ENERGY_FIRST at 0x0C and MEASURED in
             1.2,    STATUS bit 5, as above. STATUS bit 6 reads 0.
             2.0
-3           1.3     ID reads 0xBD0300LL. COEF_WAIT in STATUS bit 6, as above.
+3           1.3,    ID reads 0xBD0300LL. COEF_WAIT in STATUS bit 6, as above.
+            3.0     Release 3.0 has release 1.3's registers in a smaller
+                    outline, so software cannot tell the two apart.
 =========== ======= ==========================================================
 
 The ports, the frame format, the timing of every transfer and all other
