@@ -469,6 +469,21 @@ stage gives no such figure.
      - -
      - -
      - 23 of 23 steps in 15.7 minutes, beside sign-off runs
+   * - release_3_0
+     - a9d63fa
+     - all six levels, sign-off
+     - +10.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 12,287
+     - release: SIGNOFF PASS on babbitt_dpd (29), babbitt_dpd_eco1 (30),
+       babbitt_dpd_1229mhz (29), babbitt_dpd_lp (29), babbitt_dpd_eco2
+       (30) and babbitt_dpd_compact (29), nothing open, lock compared; own
+       checks on the six blocks; five releases' digests equal; hand-off
+       views of 3.0 built and checked; DRC draws seed 2 and 3 pass; 156
+       minutes
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
