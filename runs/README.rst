@@ -468,7 +468,8 @@ stage gives no such figure.
      - -
      - -
      - -
-     - 23 of 23 steps in 15.7 minutes, beside sign-off runs
+     - 23 of 23 steps in 15.7 minutes, beside sign-off runs; again 23
+       of 23 in 15.5 minutes on 9ca03db
    * - release_3_0
      - a9d63fa
      - all six levels, sign-off

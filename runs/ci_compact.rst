@@ -45,6 +45,12 @@ synthesize releases 1.0, 1.1 and 2.0 for their early checks (about 1.7
 minutes each). The run shared the machine with clock tree trials and a
 sign-off run of release 3.0, so an idle machine should be faster.
 
+A second run on 9ca03db, the commit that records release 3.0, after the
+release run and with the machine otherwise idle, also passed::
+
+    ci: 23 passed, 0 failed
+    Elapsed (wall clock) time: 15:30 (930 s)
+
 Not in CI, and run by ``make signoff`` instead: the ECO 2 unit benches'
 faulty copies (``make eco2-unit-faults``), whose first run found that the
 crossing bench's message on COEF_WAIT appears only in the four-state
