@@ -8,8 +8,9 @@ gives a case that failed in the plan, the change now in the specification
 or the reason for none, and the test or run that covers it. The later
 work on the released block has sections of its own, ECO 1 with rows E1 to
 E6, the 1228.8 MHz speed grade with rows G1 to G5, the power-recovery
-release 1.2 with rows P1 to P5, and the metal-only ECO 2 of release 1.3
-with rows M1 to M7.
+release 1.2 with rows P1 to P5, the metal-only ECO 2 of release 1.3
+with rows M1 to M7, the compact derivative release 3.0 with rows C1 to
+C5, and the wide capture buffer of release 3.1 with rows W1 to W5.
 
 .. list-table::
    :header-rows: 1
@@ -664,3 +665,99 @@ release digests and the CI record of release 1.3.
        levels keep ``flow/outline.tcl``.
      - The digest check of the five releases in ``make signoff`` beside
        release 3.0's floorplan check.
+
+Wide capture buffer, release 3.1
+================================
+
+The plan of release 3.1, release 3.0 with its four capture RAMs replaced by
+one ``fakeram7_256x256`` in release 3.0's slot and with release 3.0's pins
+(the specification's section Release 3.1: the capture buffer in one wide
+macro), was reviewed against the statement of work, the kit's views of the
+new macro, release 3.0's floorplan, areas and closure records, the stages,
+constraints and benches that name the macros, the release digests and the
+CI record of release 3.0. Rows W1 to W5 are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan put the macro at the elbow, with its pin edge at about
+       x = 85.7 um. With its halo it spans x = 50.4 to 87.65 um up to
+       y = 87.1 um, so no row joins the southeast quarter (5,960 um2 of
+       rows) to the rest of the L. That quarter was to take the basis
+       generator (1,839 um2 there in release 3.0), three lanes (about
+       2,720 um2 placed) and the capture registers, about 4,670 um2 or 78%
+       of its rows before the clock tree, against 61% in release 3.0's
+       quarters and a placement density of 0.72. Part of a lane or of its
+       544-bit bus would then land 37 um away across the macro. The
+       macro's top 14 um also faces the notch. Its 56 pins above
+       y = 71.17 um (``wd_in[211:255]``, ``addr_in``, ``we_in``, ``ce_in``
+       and ``clk``) face no rows, only a gap of 2.07 um that also carries
+       the stubs of eight coefficient pins.
+     - serious
+     - The region table is derived from the units' areas before the macro
+       is placed. The macro stands about 20 um west of the notch line with
+       its pins east, so that rows at the elbow join the two arms and hold
+       the lanes as in release 3.0, and every pin faces rows.
+     - The region table in the specification's section Release 3.1: the
+       capture buffer in one wide macro. ``make wide-floorplan-check``. The
+       busiest bins at placement and the congestion beside the pin edge at
+       global route (run record wide_closure).
+   * - W2
+     - Release 3.0's stages, constraints and benches name the old macros.
+       The setup script reads LEF and Liberty for the three old masters
+       only. The power grid's macro grid names them, so the new macro's M4
+       stripes would get no vias and its supply would be open. The
+       floorplan and its check expect four capture RAMs. Both SDC files
+       give the 10% SRAM derate to the old masters by name, and the 5%
+       left on the new one's 218 ps read arc is 11 ps optimistic. The bench
+       runner, the design file and the front unit bench's file list name
+       ``sram_256x64``. All of these files are in the digest set that the
+       plan kept byte for byte.
+     - serious
+     - The macros are a setting of each level, read by setup, floorplan,
+       power grid, SDC derate, bench runner and floorplan check, and the
+       released levels keep their values. Release 3.1's change set names
+       the design file and the file lists that it patches. Every RAM
+       master takes the 10% derate.
+     - ``make release-digests`` (releases 1.0 to 3.0 byte for byte).
+       Sign-off's macros, power-grid and timing checks on
+       ``babbitt_dpd_wide``.
+   * - W3
+     - The statement has CI run the early check on every level. CI runs it
+       on releases 1.0, 1.1 and 2.0 on their synthesized netlists and on
+       release 3.0 placed. Releases 1.2 and 1.3 lost it with the fix of
+       C3, and the plan dropped release 3.0's as well. Three of seven
+       levels would then go unchecked, and an edit of a common file that
+       breaks release 3.0's constraints would show only in a release run
+       of more than 156 minutes.
+     - serious
+     - Every level keeps its early check in CI. Releases 1.2, 1.3 and 3.0
+       take it on their synthesized netlists (release 3.0's is release
+       1.3's), and the lanes are balanced to about 20 minutes.
+     - CI record ci_wide, with each level's early check and the wall
+       time.
+   * - W4
+     - The statement names one 256x64 SRAM for each stream and six macros,
+       and gives IR powers for those alone. The plan's departure from it
+       was written nowhere in the project.
+     - minor
+     - The specification and the README's targets state the change, its
+       16 mW and its reason, as release 3.0 did for its utilization.
+     - The specification's section Release 3.1: the capture buffer in one
+       wide macro. The README's table Targets and results.
+   * - W5
+     - The plan listed only the timing models, netlist, SPEF and macro list
+       as what changes for the chip. A fresh placement restitches every
+       chain, so the chip's scan patterns change. The 16 mW moves from two
+       RAM pairs 88 um apart into one macro, which changes the current map
+       behind the chip grid's share of the drop.
+     - minor
+     - The integration notes list both.
+     - The integration notes' section Release 3.1, wide capture buffer.

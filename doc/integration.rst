@@ -10,8 +10,8 @@ controller in a loop by an 8-bit register ring. The ports and registers are
 given in the Babbitt-DPD interface description and the arithmetic in the
 Babbitt-DPD specification. Every figure below is measured on the
 signed-off block of release 1.1 and names its run record in runs/, unless
-it names release 1.0 or stands in the sections on releases 1.2, 1.3, 2.0
-and 3.0.
+it names release 1.0 or stands in the sections on releases 1.2, 1.3, 2.0,
+3.0 and 3.1.
 
 Release 1.1
 ===========
@@ -26,6 +26,57 @@ netlist, SPEF and SDC are new, from the ECO's database, and the scan
 chains are longer (section Clocks). A chip integrated with release 1.0's
 views swaps in release 1.1's files and needs no other change. Software
 tells the versions apart by the version field of ID.
+
+
+Release 3.1, wide capture buffer
+================================
+
+Release 3.1 is release 3.0 with its four capture RAMs replaced by one
+``fakeram7_256x256``, laid out afresh in release 3.0's slot. It is a
+drop-in for release 3.0. Its hand-off LEF equals release 3.0's in the
+outline, the pins and the obstructions, and every port changes in the same
+cycle to the same value as on release 3.0 in every bench run, ID included
+(interface version 3, 0xBD0300LL). A chip floorplan, its wiring and the
+software made for release 3.0 take release 3.1 as they are. The block is
+not laid out yet, so the figures of this section will come from its
+sign-off run and closure record (run record wide_closure).
+
+.. figures: from the closure record
+
+======================== =====================================================
+Item                     Change from release 3.0
+======================== =====================================================
+macros                   ``fakeram7_256x256``, ``fakeram_256x128`` and
+                         ``fakeram7_128x64``, three in place of six
+timing views             new SS and FF Liberty, netlist, SPEF and SDC
+scan chains              restitched by the fresh placement
+supply current           the capture buffer's 16 mW drawn by one macro
+                         instead of two RAM pairs about 88 um apart
+RAM leakage              387 uW against 773 uW from the kit's views
+                         (estimate)
+LEF, ID, registers       unchanged
+======================== =====================================================
+
+A chip that reads the block flat, from its netlist and SPEF, needs the LEF
+and Liberty of ``fakeram7_256x256`` in its macro list, and no longer those
+of ``fakeram_256x64`` for this block. The new macro's Liberty is typical
+only, like the others, and carries the same 10% derate, so the timing
+views that rest on it are estimates.
+
+The scan chains keep their ports and clocks, but a fresh placement
+restitches every chain. A chip's scan patterns must therefore be
+generated again from release 3.1's netlist.
+
+The RAM powers of the IR analysis stay 24 mW in all. In release 3.0 the
+capture buffer's 16 mW was drawn by two RAM pairs on the south edge, about
+88 um apart. In release 3.1 it is drawn by one macro in the west arm, so
+the current map under the block's M9 straps changes. The chip grid's share
+of the drop should be estimated again from release 3.1's figures.
+
+``make handoff`` builds release 3.1's views under ``build/wide/handoff/``,
+with the same files and checks as release 3.0's, from release 3.1's final
+database. Its LEF comparison with release 3.0's covers the outline, the
+pins and the obstructions, and must fail on a copy with one pin moved.
 
 
 Release 3.0, compact derivative

@@ -1942,3 +1942,304 @@ floorplan check is seen to fail on the placed block in an outline grown to
 release 1.x's die, where its utilization falls near 52%
 (``make compact-outline-check-fails``), and the source check on a copy
 with one RTL file changed (``make compact-sources-check-fails``).
+
+Release 3.1: the capture buffer in one wide macro
+=================================================
+
+The chip's memory plan moves its buffers into fewer, wider macros. Each
+macro instance brings its own periphery, test collar and leakage, and the
+thermal budget of the radio unit is set by the hot leakage of its 16
+macro instances. Release 3.1 is release 3.0 with its four capture
+RAMs (``fakeram_256x64``) replaced by one ``fakeram7_256x256``, laid out
+afresh at 1.0 GHz in release 3.0's slot and with release 3.0's pins.
+
+Release 3.1 is a drop-in for release 3.0. Its hand-off LEF equals release
+3.0's in the outline, the pins and the obstructions. In every bench run
+each port changes in the same cycle and to the same value as on release
+3.0, ID included (interface version 3), so neither software nor the
+chip's wiring changes. The chip takes a new macro list, new timing models,
+netlist and SPEF, new scan patterns and a new map of its supply current
+(section What changes for the chip below).
+
+This is a departure from the statement of work, which gives each of the
+four streams a separate 256x64 SRAM, six macros in all, and states the
+RAM powers of the IR analysis for those six alone. Release 3.1 has three
+macros, with one 256x256 in place of the four 256x64, and its IR analysis
+takes 16 mW for that one macro. The reason is the chip's memory plan and
+leakage budget above. The 16 mW is the sum of the four RAMs that it
+replaces, because it holds the same bits and is accessed in the same
+cycles. Releases 1.0 to 3.0 keep the statement's six macros and powers,
+and their levels do not change.
+
+Level and build
+---------------
+
+The release is the sign-off level ``babbitt_dpd_wide`` (configuration
+signoff/babbitt_dpd_wide.toml), built in build/wide. It includes the
+locked limits signoff/babbitt_dpd_wide.limits.toml, which are release
+3.0's with the RAM powers of release 3.1. The testbench stays locked, as
+for release 3.0.
+
+Up to release 3.0 the stages, constraints and benches named the three RAM
+masters themselves. The macros are now a setting of each level, as the
+outline already is. The stages' LEF and Liberty reads, the floorplan, the
+power grid's macro grid, the SRAM derate of both SDC files, the bench
+runner and the floorplan check read the level's list. The released levels
+keep their lists, so releases 1.0 to 3.0 rebuild to their recorded
+digests (``make release-digests``). The derate is 10% on all RAM
+masters, the new one included, since all of them have typical-only views.
+
+Capture macro
+-------------
+
+``fakeram7_256x256`` is 33.25 x 84.0 um, with a Liberty area of
+2,752 um2, which equals four ``fakeram_256x64``. It is single-port and has
+no write mask. The four capture RAMs share one write term, so a
+whole-word write loses nothing. Word w holds samples 2w and 2w+1 of all
+four streams, each stream in the 64 bits that its own RAM held:
+
+========= ======== ==============================
+Bits      Stream   Release 3.0's RAM
+========= ======== ==============================
+63:0      x        ``u_ram_x``
+127:64    u        ``u_ram_u``
+191:128   v        ``u_ram_v``
+255:192   y        ``u_ram_y``
+========= ======== ==============================
+
+Within a stream's 64 bits, sample 2w is in the low half and sample 2w+1
+in the high half, as before. For example, sample 9 of v is in word 4, bits
+191:160.
+
+The macro's Liberty gives the same timing, pin capacitance, energy per
+access and leakage as one ``fakeram_256x64``. It is typical only and takes
+the same 10% derate. The kit's views therefore put the RAMs' leakage at
+3 x 128.9 = 387 uW, against 6 x 128.9 = 773 uW in release 3.0, and the
+capture buffer's clock energy per access at a quarter of release 3.0's.
+Both are estimates, and the closure record reports them beside release
+3.0's.
+
+The 523 signal pins lie on one 84 um edge, on M4 at a pitch of 0.144 um,
+which is three M4 tracks a pin. A ``fakeram_256x64`` has 139 pins over
+42 um. The supply pins are horizontal M4 stripes across the macro.
+
+The IR analysis takes these powers:
+
+===================== ======= ========= ==============
+RAM                   Count   Power     Current each
+===================== ======= ========= ==============
+``fakeram7_256x256``  1       16 mW     22.9 mA
+``fakeram_256x128``   1       5 mW      7.1 mA
+``fakeram7_128x64``   1       3 mW      4.3 mA
+===================== ======= ========= ==============
+
+The total stays 24 mW, but the capture buffer's share is now drawn in one
+place.
+
+Changes to the RTL
+------------------
+
+The sources are release 3.0's (release 1.3's patched copy) with one
+change set for release 3.1. Like release 1.2's change set and ECO 2,
+it is a patch applied to a copy of the sources. It names every file that
+it touches:
+
+- the capture unit
+- the new wrapper ``sram_256x256`` and our model of the macro
+- the reset synchronizer, its new multiplexer wrapper ``reset_mux`` and
+  our bench model of that wrapper's cell
+- the design file
+- the file lists of the top-level bench and of the unit benches
+
+Every other file stays byte for byte release 3.0's, and a digest check of
+the copy shows it.
+
+The four RAMs already share their address, enable and write terms, so the
+capture unit writes and reads the one wrapper with the same terms as now.
+The wrapper carries release 1.2's RAM clock gate. The gate is open in
+exactly the cycles in which the capture buffer is accessed and in scan
+shift, and CE is held low at the macro while ``scan_en`` is high. We write
+a model of the macro ourselves, because the kit's model ORs each write into
+the old word.
+
+Release 3.0's floorplan takes a consensus term out of the reset
+synchronizer's test multiplexer after synthesis, because the term reads
+the reset port past the synchronizer. In release 3.1 each of the four
+multiplexers is one ``AO22x1_ASAP7_75t_R`` in a wrapper of its own
+(``reset_mux``), kept with ``dont_touch`` as the clock gate's cell is. It
+takes ``test_mode`` with the reset port and its inverse with the
+synchronized value. The cell has no third product term, so synthesis has
+nowhere to put the consensus term, and the floorplan does not rewrite it.
+The kit has no two-input multiplexer cell. The change set brings our own
+bench model of the cell, and the unit benches of the control path list it.
+The rewrite stays for release 3.0's rebuild.
+
+Floorplan
+---------
+
+All three macros stand upright, as in all releases so far. Their pin
+edges are vertical, so that their M4 pins are reached by M4 in its own
+direction and the M5 straps cross their M4 supply stripes. An 84 um macro
+does not fit under the notch line (y < 71.1 um), so the capture macro goes
+in the west arm, like the workspace.
+
+The capture macro must not stand at the elbow itself. With its halo it
+would span the whole height of the south arm there and cut the rows of
+the southeast quarter off from the rest of the L. Its top 14 um of pins
+(clock, enable, write enable, address and the top write bits) would face
+the 2 um pin band of the notch edge instead of rows. The first floorplan
+places the RAMs as follows:
+
+=============================== =================================== ==========
+RAM                             Place                               Pins face
+=============================== =================================== ==========
+capture, ``fakeram7_256x256``   south edge, pin edge about 20 um    east
+                                west of the notch line
+``u_solve.u_workspace``         west edge, above the ring corner    east
+``u_solve.u_coef_ram``          northwest corner                    east
+=============================== =================================== ==========
+
+The rows at the elbow then join the two arms, hold the lanes as in
+release 3.0 and face all pins of the capture macro. Its read pins face
+the basis generator, and the capture input registers stay under the
+horizontal notch edge beside the capture pins. The workspace faces the
+capture macro's back across a channel sized from the workspace's pins and
+their hold buffers. The solve unit, the converter and the sequencer sit
+between the workspace and the coefficient RAM and above the capture
+macro. Signals may cross the macros on M5 to M7, which their obstructions
+leave free.
+
+The region table below gives each unit's cell area against its room,
+from release 3.0's placed areas. It is derived before the macro is placed
+and decides the macro's position. The southeast quarter has about
+5,960 um2 of rows and must not hold the basis generator and all three
+lanes.
+
+We split the L into five regions around the macros of the chosen
+floorplan. The southeast quarter is the south arm east of the notch line.
+The elbow is the strip between the capture macro's keep-out and the notch
+line, over the whole height of the west arm, and it joins the two arms.
+North is the part of the west arm above the capture macro and east of the
+workspace and coefficient RAM. The west channel lies between the
+workspace and the capture macro's back, and the ring corner under the
+workspace. Each unit's cell area is release 3.0's, as placed, and the
+plan gives each unit a region, or a share of two. Cells of the top level
+and the spares (259 um2) are spread by room.
+
+============= ========== ========== ====== ==============================================
+Region        Rows, um2  Plan, um2  Fill   Units planned, um2
+============= ========== ========== ====== ==============================================
+southeast     5,961      3,561      59.7%  basis 1,993, lane 2 887, half of lane 1 443,
+                                           capture 117
+elbow         2,440      1,375      56.3%  lane 0 882, half of lane 1 443
+north         2,678      1,477      55.2%  60% of solve 793, sequencer 283,
+                                           coefficient output 187, converter 159
+west channel  1,085      676        62.3%  40% of solve 529, half of crossing 124
+ring corner   526        324        61.6%  ring node 189, half of crossing 124
+L             12,689     7,413      58.4%
+============= ========== ========== ====== ==============================================
+
+The capture macro stands at x = 34.40 to 67.65 um, with its pin edge
+20.0 um west of the notch line. Every region then stays near release
+3.0's quarters (60 to 61% full). The position at the elbow (pin edge at
+85.6 um) cuts the southeast quarter off, and that quarter then has to hold
+the basis generator, all three lanes and the capture registers: 4,764 um2
+in 5,961 um2 of rows, 79.9%, against a placement density of 0.72. Moving
+the pin edge west widens the elbow but narrows the west channel, which
+falls under release 3.0's 8.64 um (the workspace's pin cells, hold
+buffers and a spare group) at a gap of 28 um. At 20 um the channel is
+16.6 um, and its spare rows take part of the solve unit.
+``scripts/region_table.py`` prints the table from the outline settings
+and release 3.0's placed DEF, and with the placed block of release 3.1 it
+also gives each region's cell area as placed (``make wide-region-table``).
+
+The pin region beside the capture macro is judged from the congestion map
+at global route before any cell is kept out of it. Utilization over the L
+follows from the cells, and the floorplan check holds it to release 3.0's
+bounds, 67 +- 3% at the start and at most 72% placed. The widest buses
+are the macro's read and write buses (256 bits each) and the basis bus
+(544 bits to each lane), and their wire length is reported.
+
+Clock tree
+----------
+
+The tree keeps release 3.0's leaf clustering. There are three RAM gates
+instead of six, so the raise of a RAM gate to one level above the
+registers is no longer kept by default. It is chosen from the measured
+arrival at the RAM pins. The aim is release 3.0's. At SS the RAM pins
+are to arrive within 15 ps of the register mean, and the ``clk``
+insertion is to be at most 282.5 ps. The closure record reports both
+beside release 3.0's figures, with the cause if either is missed.
+
+Spare cells and power grid
+--------------------------
+
+Release 3.1 carries 24 spare groups on release 3.0's grid. A group whose
+grid point falls on a macro moves to the nearest free rows. The spare
+flops of the four groups nearest the ring node take their clock from
+``ring_clk`` leaves, as in release 3.0.
+
+The straps and pitches are release 3.0's, and the M5 straps cross the
+capture macro's M4 supply stripes as they cross those of the other RAMs.
+
+Closure
+-------
+
+Release 3.0's stages run in build/wide, with signals on M1 to M7 and M8
+and M9 for power. A floorplan idea is judged at placement and global
+route. The block goes on to detailed routing only with no overflow and
+with setup nearly met. Timing closes first, and leakage is then recovered
+on the routed block by Vt swaps alone. The recovery's margins are taken
+again from the first routed block of this floorplan.
+
+The closure record (run record wide_closure) gives the layout's figures
+beside release 3.0's. Among them are the busiest bins and the busiest
+gcells beside the capture macro's pin edge, the wire length of the read,
+write and basis buses, the RAM pins' clock arrival, the IR drop at each
+macro and the RAMs' leakage from the kit's views.
+
+What changes for the chip
+-------------------------
+
+=========================== ================================================
+Item                        Change from release 3.0
+=========================== ================================================
+macros                      three: ``fakeram7_256x256``,
+                            ``fakeram_256x128`` and ``fakeram7_128x64``
+timing models, netlist,     new, from the new layout
+SPEF
+scan chains                 restitched by the fresh placement, so the
+                            chip's scan patterns change
+supply current              the capture buffer's 16 mW comes from one macro
+                            instead of two RAM pairs about 88 um apart
+RAM leakage                 387 uW against 773 uW from the kit's views
+                            (estimate)
+outline, pins, LEF          unchanged, with a LEF equal to release 3.0's
+ID, registers, ports        release 3.0's, every port event in the same
+                            cycle (interface version 3)
+=========================== ================================================
+
+Verification of release 3.1
+---------------------------
+
+The bench's twelve runs must pass on the RTL and on the synthesized and
+final netlists. A comparison bench runs release 3.1's RTL and release
+3.0's side by side on the stimulus of every bench run and stops at the
+first port that differs in any cycle. It must be seen to fail on a faulty
+copy of the new wrapper. Equivalence is checked between the final netlist
+and release 3.1's RTL. Coverage and mutants run on the changed capture
+unit and wrapper, and the own checks run on the new block. The hand-off
+LEF is compared with release 3.0's, and the comparison must be seen to
+fail once on a copy with a pin moved.
+
+``make signoff`` builds and judges all seven levels, checks the digests of
+the six earlier releases and runs the own checks on each block. Release
+3.1 is to pass sign-off under the release bars on all seven levels, with
+hand-off views from its final database.
+
+CI keeps to about 20 minutes. Release 3.1's layout through placement, its
+floorplan check, equivalence and early sign-off, with coverage and mutants
+of its RTL, take the layout lane. Release 3.0 keeps lock, design and
+bench. Every level keeps its early check in CI. Releases 1.2, 1.3 and 3.0,
+which CI no longer places, take it on their synthesized netlists, and
+release 3.0's netlist is release 1.3's, from the same sources.
