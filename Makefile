@@ -7,7 +7,12 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # The design file: release 1.0's, or a generated one of the same top
 DESIGN ?= design.json
 RTL_SOURCES := $(filter-out rtl/macros/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)))
-MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
+# The level's RAM masters, and their models beside the design's own RTL
+MACROS := $(shell python3 scripts/design_macros.py $(DESIGN))
+MACRO_MODEL_FILES := $(shell python3 scripts/design_macros.py --models $(DESIGN))
+ifeq ($(strip $(MACROS)),)
+$(error $(DESIGN) names no RAM masters)
+endif
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
@@ -57,7 +62,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(DESIGN) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS),$(SYNTH_TOOL) $(CORE_PERIOD_PS))
 
 $(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
-	python3 scripts/cell_counts.py $< $(foreach unit,$(COUNT_UNITS),--unit '$(unit)') \
+	python3 scripts/cell_counts.py $< --design $(DESIGN) $(foreach unit,$(COUNT_UNITS),--unit '$(unit)') \
 	    $(addprefix --liberty ,$(filter-out $(MACRO_LIBS),$(EQUIV_LIBS))) > $@
 	cat $@
 
@@ -199,32 +204,35 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Releases 1.0, 1.1, 2.0, 1.2 and 1.3 as recorded
+# Releases 1.0, 1.1, 2.0, 1.2, 1.3 and 3.0 as recorded
 #
 # Each rebuilds from its own scripts with the same final DEF and GDS,
 # byte for byte. The second target checks a copy whose ECO DEF has one
 # cell moved by a database unit, and passes only if the check fails.
 
 RELEASE_DIGESTS := eco/release_1_0.sha256 eco/release_1_1.sha256 eco/release_2_0.sha256 eco/release_1_2.sha256 \
-    eco/release_1_3.sha256
+    eco/release_1_3.sha256 eco/release_3_0.sha256
 release_digests_check = (cd $(1) && sha256sum --check --strict $(addprefix $(CURDIR)/,$(RELEASE_DIGESTS))) \
     || { echo "releases: the final DEF or GDS in $(1) differs from the recorded release"; exit 1; }
 
 .PHONY: release-digests release-digests-fails
 
-release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final
+release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final \
+    compact-final
 	$(call release_digests_check,$(BUILD))
 
-release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final
+release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final \
+    compact-final
 	rm -rf $(BUILD)/release_digests_fails
 	mkdir -p $(BUILD)/release_digests_fails/final $(BUILD)/release_digests_fails/eco1/final \
 	    $(BUILD)/release_digests_fails/grade_1229mhz/final $(BUILD)/release_digests_fails/lp/final \
-	    $(BUILD)/release_digests_fails/eco2/final
+	    $(BUILD)/release_digests_fails/eco2/final $(BUILD)/release_digests_fails/compact/final
 	cp $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(BUILD)/release_digests_fails/final/
 	cp $(ECO_FINAL_GDS) $(BUILD)/release_digests_fails/eco1/final/
 	cp $(GRADE_DIR)/final/$(TOP).def $(GRADE_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/grade_1229mhz/final/
 	cp $(LP_DIR)/final/$(TOP).def $(LP_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/lp/final/
 	cp $(ECO2_FINAL_DEF) $(ECO2_FINAL_GDS) $(BUILD)/release_digests_fails/eco2/final/
+	cp $(COMPACT_DIR)/final/$(TOP).def $(COMPACT_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/compact/final/
 	python3 tests/cases/checks/def_nudge.py $(ECO_FINAL_DEF) $(BUILD)/release_digests_fails/eco1/final/$(TOP).def
 	( $(call release_digests_check,$(BUILD)/release_digests_fails) ) > $(BUILD)/release_digests_fails/check.log 2>&1; \
 	    status=$$?; cat $(BUILD)/release_digests_fails/check.log; \

@@ -19,7 +19,7 @@ set_timing_derate -late 1.05
 
 # The SRAM macros have a typical view only, so they take twice the
 # derate of the standard cells.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_128x64}]
+set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 

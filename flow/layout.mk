@@ -24,19 +24,22 @@ LAYOUT_ROUTED_PICTURE := $(LAYOUT_DIR)/layout_routed.png
 # includes after this file, so this list is expanded late.
 LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_OUTLINE) flow/scan_controls.sdc flow/layout.mk $(LAYOUT_TOOL_SETTINGS)
 
+# The level's RAM masters, from its design file
+export LAYOUT_MACROS := $(MACROS)
+
 # Outline settings: release 1.x's, or a release's own
 LAYOUT_OUTLINE ?= flow/outline.tcl
 export LAYOUT_OUTLINE
 
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 LAYOUT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
         INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
         SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
-    $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 LAYOUT_CORNER_LIBS := $(subst _SS_,_FF_,$(filter %_SS_nldm_211120.lib.gz %_SS_nldm_220122.lib.gz %_SS_nldm_220123.lib,$(LAYOUT_LIBS)))
 
 .PHONY: final picture picture-routed floorplan-check floorplan-check-fails

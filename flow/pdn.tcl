@@ -78,7 +78,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # RAMs: the M5 straps of the core grid cross their M4 supply pins
 define_pdn_grid -name rams -voltage_domains CORE -macro \
-    -cells {fakeram_256x64 fakeram_256x128 fakeram7_128x64} -halo {2.0 2.0 2.0 2.0}
+    -cells $layout_macros -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen

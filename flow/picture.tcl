@@ -5,7 +5,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
+foreach macro $::env(LAYOUT_MACROS) {
     read_lef $platform_dir/lef/$macro.lef
 }
 read_def $::env(PICTURE_DEF)

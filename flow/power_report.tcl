@@ -1,6 +1,6 @@
 # Power of a final block at the typical corner from a simulated activity file
 
-foreach name {POWER_DEF POWER_SPEF POWER_ACTIVITY POWER_SCOPE POWER_TABLE POWER_PINS POWER_SDC PLATFORM_DIR} {
+foreach name {POWER_DEF POWER_SPEF POWER_ACTIVITY POWER_SCOPE POWER_TABLE POWER_PINS POWER_SDC PLATFORM_DIR LAYOUT_MACROS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "POWER FAIL no $name given"
         exit 1
@@ -20,7 +20,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
+foreach macro $::env(LAYOUT_MACROS) {
     read_lef $platform/lef/$macro.lef
 }
 
@@ -37,7 +37,7 @@ foreach {flavour vt} {R RVT L LVT SL SLVT} {
     }
 }
 puts "POWER flavours [join $flavours {, }]"
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
+foreach macro $::env(LAYOUT_MACROS) {
     read_liberty $libs/$macro.lib
 }
 

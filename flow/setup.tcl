@@ -10,6 +10,12 @@ if {[info exists ::env(LAYOUT_OUTLINE)]} {
 }
 source $outline_file
 
+# RAM masters of the level
+set layout_macros {fakeram_256x64 fakeram_256x128 fakeram7_128x64}
+if {[info exists ::env(LAYOUT_MACROS)]} {
+    set layout_macros $::env(LAYOUT_MACROS)
+}
+
 set_thread_count 8
 
 # Options of the router in use, which tools/ gives
@@ -22,7 +28,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
+foreach macro $layout_macros {
     read_lef $platform_dir/lef/$macro.lef
 }
 
@@ -51,7 +57,7 @@ foreach corner $layout_corners {
         read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
         read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
+    foreach macro $layout_macros {
         read_liberty {*}$corner_option $lib_dir/$macro.lib
     }
 }

@@ -26,7 +26,7 @@ XSTATE_ARGS ?=
 
 CHECK_LEFS = $(LAYOUT_LEFS)
 CHECK_MODELS := $(CHECKS_DIR)/models/cells.f
-MACRO_MODELS := $(foreach macro,$(MACROS),$(abspath rtl/macros/$(macro).sv))
+MACRO_MODELS := $(abspath $(MACRO_MODEL_FILES))
 
 .PHONY: own-checks check-scan check-xstate check-vt check-layout
 .PHONY: check-scan-fails check-xstate-fails check-vt-fails check-layout-fails

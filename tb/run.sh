@@ -48,11 +48,11 @@ mkdir -p "$build/logs"
 
 # Sources: the design, the RAM models and our clock-gate model. The list
 # holds absolute paths because build/ is a symbolic link.
-python3 - "$design" "$build/design.f" <<'PYTHON'
+models=$(python3 scripts/design_macros.py --models "$design")
+python3 - "$design" "$build/design.f" "$models" <<'PYTHON'
 import json, os, sys
 design = json.load(open(sys.argv[1]))
-files = design["files"] + ["rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeram_256x128.sv",
-                           "rtl/macros/fakeram7_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"]
+files = design["files"] + sys.argv[3].split() + ["tb/models/ICGx1_ASAP7_75t_R.sv"]
 with open(sys.argv[2], "w") as handle:
     for name in files:
         handle.write(os.path.abspath(name) + "\n")
