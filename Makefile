@@ -83,6 +83,9 @@ export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/port_trace.mk
 -include flow/eco2.mk
 -include flow/compact.mk
+-include flow/wide_sources.mk
+-include flow/wide.mk
+-include flow/wide_compare.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
 	@test -n "$(LAYOUT_FLOORPLAN)" || { echo "flow/layout.mk gives no floorplan stage"; exit 1; }
