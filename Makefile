@@ -242,23 +242,25 @@ release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) 
 	    test $$status -ne 0 && grep -q 'eco1/final/$(TOP).def: FAILED' $(BUILD)/release_digests_fails/check.log
 
 # Sign-off: release 1.0's layout to GDS, ECO 1 on it, the 1228.8 MHz grade,
-# release 1.2 and ECO 2 on it, release 3.0, the sign-off command on all six
-# levels, then the project's own checks on the six blocks with the scan
-# check's failing copy on a used spare, release 1.2's assertion and
-# port-trace steps and ECO 2's, ECO 2's faulty copies, and release 3.0's
-# source, floorplan and outline checks.
+# release 1.2 and ECO 2 on it, releases 3.0 and 3.1, the sign-off command
+# on all seven levels, then the project's own checks on the seven blocks
+# with the scan check's failing copy on a used spare, release 1.2's
+# assertion and port-trace steps and ECO 2's, ECO 2's faulty copies,
+# release 3.0's source, floorplan and outline checks, and release 3.1's
+# source, floorplan and macro checks and its comparison with release 3.0.
 # It stops at the first that fails; SIGNOFF OPEN (every failure listed in
 # signoff/pending) goes on.
 
 signoff: final layout-reports eco-final eco-reports eco-frozen-check release-digests release-digests-fails \
     grade-layout-reports lp-layout-reports eco2-start-check eco2-start-check-fails eco2-final eco2-reports \
-    eco2-frozen-check eco2-frozen-check-fails compact-final compact-layout-reports
+    eco2-frozen-check eco2-frozen-check-fails compact-final compact-layout-reports wide-final wide-layout-reports
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_eco1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/grade_1229mhz $(SIGNOFF_ARGS)
 	signoff run signoff/$(LP_NAME).toml -D build=$(LP_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_eco2.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco2 $(SIGNOFF_ARGS)
 	signoff run signoff/$(COMPACT_NAME).toml -D build=$(COMPACT_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/compact $(SIGNOFF_ARGS)
+	signoff run signoff/$(WIDE_NAME).toml -D build=$(WIDE_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/wide $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-eco1
 	$(MAKE) --no-print-directory grade-own-checks
@@ -278,6 +280,14 @@ signoff: final layout-reports eco-final eco-reports eco-frozen-check release-dig
 	$(MAKE) --no-print-directory compact-floorplan-check
 	$(MAKE) --no-print-directory compact-floorplan-check-fails
 	$(MAKE) --no-print-directory compact-outline-check-fails
+	$(MAKE) --no-print-directory wide-own-checks
+	$(MAKE) --no-print-directory wide-sources-check
+	$(MAKE) --no-print-directory wide-sources-check-fails
+	$(MAKE) --no-print-directory wide-floorplan-check
+	$(MAKE) --no-print-directory wide-floorplan-check-fails
+	$(MAKE) --no-print-directory wide-macro-check-fails
+	$(MAKE) --no-print-directory wide-compare
+	$(MAKE) --no-print-directory wide-compare-fails
 
 FORCE:
 

@@ -109,7 +109,14 @@ proc raise_ram_gates {} {
     puts "RAM clock gates raised: $raised, buffers removed: $removed"
 }
 
-raise_ram_gates
+# A release may leave its RAM gates where the builder put them
+# (LAYOUT_RAM_GATE_RAISE=0), once the measured arrivals show the raise
+# makes the RAM pins early.
+if {![info exists ::env(LAYOUT_RAM_GATE_RAISE)] || $::env(LAYOUT_RAM_GATE_RAISE)} {
+    raise_ram_gates
+} else {
+    puts "RAM clock gates left on their own nets"
+}
 
 # Scan chains again, now along the trees, ahead of every repair
 source [file join $flow_dir scan_restitch.tcl]

@@ -146,21 +146,39 @@ proc macros_of {master} {
 }
 
 set ram_width     16.72
-set capture  [macros_of fakeram_256x64]
+if {![info exists capture_master]} {
+    set capture_master fakeram_256x64
+}
+set capture  [macros_of $capture_master]
 set workspace [macros_of fakeram_256x128]
 set coef_ram [macros_of fakeram7_128x64]
-if {[llength $capture] != 4 || [llength $workspace] != 1 || [llength $coef_ram] != 1} {
-    error "expected four capture RAMs, one workspace and one coefficient RAM"
+if {[llength $workspace] != 1 || [llength $coef_ram] != 1} {
+    error "expected one workspace and one coefficient RAM"
 }
-
-set pair_width  [expr {2 * $ram_width + $channel_width}]
-set east_pair_x [expr {$core_right - $pair_width}]
-set west_pair_x [expr {$notch_x - 2.0 - $pair_width}]
 set south_y     [expr {ceil($core_margin / 0.048) * 0.048}]
-foreach {left right} $capture x [list $east_pair_x $west_pair_x] {
-    place_macro -macro_name $left -location [list $x $south_y] -orientation MY
-    place_macro -macro_name $right \
-        -location [list [expr {$x + $ram_width + $channel_width}] $south_y] -orientation R0
+
+if {$capture_master eq "fakeram_256x64"} {
+    if {[llength $capture] != 4} {
+        error "expected four capture RAMs"
+    }
+    set pair_width  [expr {2 * $ram_width + $channel_width}]
+    set east_pair_x [expr {$core_right - $pair_width}]
+    set west_pair_x [expr {$notch_x - 2.0 - $pair_width}]
+    foreach {left right} $capture x [list $east_pair_x $west_pair_x] {
+        place_macro -macro_name $left -location [list $x $south_y] -orientation MY
+        place_macro -macro_name $right \
+            -location [list [expr {$x + $ram_width + $channel_width}] $south_y] -orientation R0
+    }
+} else {
+    # One wide capture RAM in the west arm, its pins east and on the site grid
+    if {[llength $capture] != 1} {
+        error "expected one $capture_master"
+    }
+    set master [[$block findInst [lindex $capture 0]] getMaster]
+    set capture_width [expr {double([$master getWidth]) / $dbu}]
+    set site_width 0.054
+    set capture_x [expr {floor(($notch_x - $capture_pin_gap - $capture_width) / $site_width) * $site_width}]
+    place_macro -macro_name [lindex $capture 0] -location [list $capture_x $south_y] -orientation MY
 }
 
 # Workspace and coefficient RAMs stack on the west edge with their pins

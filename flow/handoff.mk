@@ -12,7 +12,7 @@
 # 1.1's in the parent build folder. With HANDOFF_ECO2 set they come from
 # ECO 2's block, release 1.3. Release 3.0 (HANDOFF_COMPACT, laid out
 # afresh) has an outline of its own, and its LEF is held to release 1.3's
-# pins only.
+# pins only. Release 3.1's (HANDOFF_WIDE) is held to release 3.0's whole.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -23,6 +23,12 @@ HANDOFF_MODES := func shift
 ifdef HANDOFF_COMPACT
 ifndef LEVEL_AFRESH
 $(error HANDOFF_COMPACT is release 3.0's hand-off and needs LEVEL_AFRESH, as make compact-handoff sets)
+endif
+endif
+
+ifdef HANDOFF_WIDE
+ifndef LEVEL_AFRESH
+$(error HANDOFF_WIDE is release 3.1's hand-off and needs LEVEL_AFRESH, as make wide-handoff sets)
 endif
 endif
 
@@ -57,7 +63,12 @@ HANDOFF_FINAL_DIR := $(LAYOUT_FINAL_DIR)
 HANDOFF_FINAL_DEF := $(LAYOUT_FINAL_DEF)
 HANDOFF_FINAL_NETLIST := $(LAYOUT_FINAL_NETLIST)
 
-ifdef HANDOFF_COMPACT
+ifdef HANDOFF_WIDE
+# Release 3.1 is a drop-in for release 3.0: outline, pins, their order and
+# the obstructions must all equal release 3.0's.
+HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/compact/handoff/$(TOP).lef
+HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order
+else ifdef HANDOFF_COMPACT
 # Release 3.0's pins are placed anew on its smaller L, so its SIZE,
 # outline, obstructions and pin positions differ from release 1.3's. The
 # pins must equal release 1.3's in name, direction, use, layer and shape

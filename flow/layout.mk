@@ -51,7 +51,7 @@ LAYOUT_CORNER_LIBS := $(subst _SS_,_FF_,$(filter %_SS_nldm_211120.lib.gz %_SS_nl
 # release 1.2's recovery margins part of the recovery's.
 LAYOUT_ENV_KEY = $(CORE_PERIOD_PS) $(LAYOUT_REPAIR_SLVT) $(LAYOUT_FAST_FLOPS)$(if $(LAYOUT_SPARES), $(LAYOUT_SPARES))$(if \
     $(LAYOUT_SPARE_RING_GROUPS), ring spares $(LAYOUT_SPARE_RING_GROUPS))$(if $(LAYOUT_CLOCK_CLUSTERING), clustering $(LAYOUT_CLOCK_CLUSTERING))$(if \
-    $(LAYOUT_PLAIN_RESET_MUX), plain reset mux)
+    $(LAYOUT_PLAIN_RESET_MUX), plain reset mux)$(if $(LAYOUT_RAM_GATE_RAISE), ram gate raise $(LAYOUT_RAM_GATE_RAISE))
 LAYOUT_MARGIN_KEY = $(if $(LAYOUT_SETUP_MARGIN_PS)$(LAYOUT_HOLD_MARGIN_PS), margins $(LAYOUT_SETUP_MARGIN_PS) $(LAYOUT_HOLD_MARGIN_PS))
 
 define layout_digest

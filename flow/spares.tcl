@@ -33,6 +33,9 @@ dict for {kind master_name} $spare_group {
 # on a RAM or its keep-out takes the nearest free row within the search
 # radius.
 set search_radius [expr {round(12.0 * $dbu)}]
+if {[info exists spare_search_radius]} {
+    set search_radius [expr {round($spare_search_radius * $dbu)}]
+}
 set macro_keepout [expr {round(2.0 * $dbu)}]
 set core [$block getCoreArea]
 set columns [expr {max(1, round(double([$core dx]) / ($spare_pitch * $dbu)))}]

@@ -333,8 +333,11 @@ def check_macros(check, layout, outline, sizes):
             check.expect(round(location[1] * 1000) % 48 == 0,
                          "macro %s at y %.3f is off the M4 track pitch" % (name, location[1]))
 
-    capture = macros.get("fakeram_256x64", [])
-    if check.expect(len(capture) == 4, "%d capture RAMs, not four" % len(capture)):
+    capture_master = outline.get("capture_master", "fakeram_256x64")
+    capture = macros.get(capture_master, [])
+    if capture_master != "fakeram_256x64":
+        check_wide_capture(check, capture, outline)
+    elif check.expect(len(capture) == 4, "%d capture RAMs, not four" % len(capture)):
         pairs = [capture[0:2], capture[2:4]]
         east = [pair for pair in pairs if pair[0][2][0] > notch_x]
         west = [pair for pair in pairs if pair[1][2][2] < notch_x]
@@ -356,6 +359,11 @@ def check_macros(check, layout, outline, sizes):
         check.expect(orient == "MY", "workspace RAM %s is %s, not MY" % (name, orient))
         check.expect(box[0] <= margin + 0.1 and box[1] < die_height / 2 < box[3],
                      "workspace RAM %s is not on the west edge across the middle" % name)
+        if capture_master != "fakeram_256x64" and len(capture) == 1:
+            channel = capture[0][2][0] - box[2]
+            check.expect(channel >= float(outline["channel_width"]) - 0.01,
+                         "channel between workspace RAM %s and capture RAM %s is %.2f um, under %s"
+                         % (name, capture[0][0], channel, outline["channel_width"]))
 
     coefficient = macros.get("fakeram7_128x64", [])
     if check.expect(len(coefficient) == 1, "%d coefficient RAMs, not one" % len(coefficient)):
@@ -372,6 +380,26 @@ def check_macros(check, layout, outline, sizes):
     for first in range(len(boxes)):
         for second in range(first + 1, len(boxes)):
             check.expect(not overlap(boxes[first], boxes[second]), "RAMs overlap at %s" % (boxes[first],))
+
+
+def check_wide_capture(check, capture, outline):
+    """One capture RAM on the south edge, pins east, its pin edge the outline's gap west of the notch line."""
+    notch_x = float(outline["notch_x"])
+    margin = float(outline["core_margin"])
+    gap = float(outline["capture_pin_gap"])
+    if not check.expect(len(capture) == 1, "%d capture RAMs %s, not one" % (len(capture), outline["capture_master"])):
+        return
+    name, orient, box = capture[0]
+    # The kit's RAMs have their pins on the west edge, so MY turns them east
+    check.expect(orient == "MY", "capture RAM %s is %s, not MY with its pins east" % (name, orient))
+    check.expect(box[1] <= margin + 0.1, "capture RAM %s is not on the south edge" % name)
+    check.expect(abs((notch_x - box[2]) - gap) < 0.1,
+                 "capture RAM %s has its pin edge %.2f um west of the notch line, not %.1f" % (name, notch_x - box[2], gap))
+    rows_east = notch_x - margin - (box[2] + RAM_HALO)
+    check.expect(rows_east >= 10.0,
+                 "capture RAM %s leaves %.2f um of rows east of its pins below the notch line's corner" % (name, rows_east))
+    check.report("capture RAM %s %s, pin edge at x %.2f um, %.2f um of rows east of its keep-out"
+                 % (name, orient, box[2], rows_east))
 
 
 class Netlist:
