@@ -163,29 +163,32 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 # The first steps check the model and the generated cases. Then two lanes
 # run side by side, each with a build folder of its own, so that neither
 # rewrites a content stamp that the other reads. The layout lane, in the
-# build folder, takes release 3.0 through placement with its floorplan,
-# source and outline checks, the function checks with coverage and mutants
-# of the shared RTL, equivalence and the early check. The checks lane, in
-# $(CI_DIR)/checks, runs the unit benches and the lock, design and bench
-# checks of the released levels, and the early checks of those that CI
-# does not place. Each lane logs to build/ci and counts its steps, and
-# .ci/run calls make ci.
-#
-# Releases 1.2 and 1.3 keep only lock, design and bench here, like the
-# levels before them, since make signoff rebuilds and judges them whole.
+# build folder, takes release 3.1 through placement with its floorplan,
+# macro and source checks, the function checks with coverage and mutants
+# of its RTL, equivalence and the early check, and then, on the source
+# copies it has made, release 3.0's lock, design and bench and the early
+# checks of releases 3.0, 1.3 and 1.2 on their synthesized netlists
+# (release 3.0's is release 1.3's). The checks lane, in $(CI_DIR)/checks,
+# runs the unit benches, the lock, design and bench checks of releases 1.0
+# to 1.3 and the early checks of releases 1.0, 1.1 and 2.0 on their
+# synthesized netlists. Each lane logs to build/ci and counts its steps,
+# and .ci/run calls make ci.
 CI_FIRST_STEPS := lint model-test cases-check
-CI_LAYOUT_STEPS := compact-place compact-function compact-floorplan-check compact-floorplan-check-fails \
-    compact-outline-check-fails compact-sources-check-fails compact-equiv compact-early
-CI_CHECK_STEPS := unit-test eco-unit-test lp-unit-test eco2-unit-test function function-eco1 function-1229mhz \
-    function-lp function-eco2 early-synth early-eco1 early-1229mhz
+CI_LAYOUT_STEPS := wide-place wide-function wide-floorplan-check wide-floorplan-check-fails \
+    wide-macro-check-fails wide-sources-check-fails wide-equiv wide-early function-compact \
+    early-compact-synth early-eco2 early-lp-synth
+CI_CHECK_STEPS := unit-test eco-unit-test lp-unit-test eco2-unit-test wide-unit-test function function-eco1 \
+    function-1229mhz function-lp function-eco2 early-synth early-eco1 early-1229mhz
 CI_DIR := $(BUILD)/ci
 CI_CHECKS_BUILD := $(CI_DIR)/checks
+# Each lane's sign-off runs take six cores of the machine
+CI_SIGNOFF_CORES := 6
 
 define ci_lane
 	passed=0; failed=0; \
 	for step in $(1); do \
 	    echo "== $$step $$(date -u +%T)"; \
-	    if $(MAKE) --no-print-directory $(3) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	    if $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_SIGNOFF_CORES) $(3) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed $$failed" > $(CI_DIR)/$(2).count
 endef

@@ -105,6 +105,18 @@ compact-function: $(COMPACT_DESIGN)
 	    -D def_file=layout/6_detail_place.def --only lock,design,bench,coverage,mutants,placement \
 	    --out $(BUILD)/signoff/function_compact
 
+# Release 3.0 is released, so CI keeps its lock, design and bench checks
+# and judges its constraints on release 1.3's synthesized netlist, which
+# comes from the same sources
+.PHONY: function-compact early-compact-synth
+function-compact: $(COMPACT_DESIGN)
+	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    -D build=$(COMPACT_DIR) --out $(BUILD)/signoff/function_compact_released
+
+early-compact-synth: $(COMPACT_DESIGN) $(ECO2_SYNTH_NETLIST)
+	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_CORES) -D build=$(COMPACT_DIR) \
+	    --early $(ECO2_SYNTH_NETLIST) --out $(BUILD)/signoff/early_compact_synth
+
 compact-signoff: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) final layout-reports
 	signoff run signoff/$(COMPACT_NAME).toml -D build=$(COMPACT_DIR) -j $(SIGNOFF_CORES) \

@@ -87,6 +87,14 @@ function-lp: $(LP_DESIGN)
 	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_CORES) --only lock,design,bench \
 	    -D build=$(LP_DIR) --out $(BUILD)/signoff/function_lp_released
 
+# Constraints judged on the synthesized netlist, as CI runs them, since
+# CI does not place release 1.2
+.PHONY: early-lp-synth
+early-lp-synth: $(LP_DESIGN)
+	$(LP_MAKE) synth
+	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_CORES) -D build=$(LP_DIR) \
+	    --early $(LP_DIR)/synth/$(TOP).v --out $(BUILD)/signoff/early_lp_synth
+
 # The function checks of sign-off with coverage and mutants of release
 # 1.2's RTL, and the placement check on the placed DEF. The goals wait for
 # make signoff, because the power goal needs the final block.
