@@ -31,7 +31,9 @@ power_design_files = $(if $(wildcard $(POWER_DESIGN)),$(shell python3 -c 'import
 POWER_RTL = $(filter-out %/macros/%,$(call power_design_files,-))
 POWER_LOCKED_BENCH = $(call power_design_files,bench)
 POWER_MODELS = $(POWER_DIR)/models/cells.f
-POWER_MACRO_MODELS := $(abspath $(MACRO_MODEL_FILES))
+# The level's RAM masters and models, from its design file
+POWER_MACROS = $(if $(wildcard $(POWER_DESIGN)),$(shell python3 scripts/design_macros.py $(POWER_DESIGN)))
+POWER_MACRO_MODELS = $(if $(wildcard $(POWER_DESIGN)),$(abspath $(shell python3 scripts/design_macros.py --models $(POWER_DESIGN))))
 POWER_ICG_MODEL := $(abspath tb/models/ICGx1_ASAP7_75t_R.sv)
 POWER_FLOP_MODELS := $(abspath tb/power/flop_models.sv)
 POWER_DUMP := tb/power/activity_dump.sv
@@ -78,6 +80,7 @@ define power_report
 	    POWER_ACTIVITY=$(notdir $<) POWER_SCOPE=$(1) POWER_TABLE=$(notdir $@).new \
 	    POWER_PINS=$(notdir $(@:_instances.tsv=_pins.tsv)) \
 	    POWER_SDC=$(abspath $(FUNC_SDC)) CORE_PERIOD_PS=$(POWER_CORE_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    LAYOUT_MACROS='$(POWER_MACROS)' \
 	    openroad -no_init -no_splash -threads $(POWER_THREADS) -exit $(abspath flow/power_report.tcl) \
 	    > $(abspath $(@:_instances.tsv=_power.log)) 2>&1 || { tail -n 20 $(abspath $(@:_instances.tsv=_power.log)); exit 1; }
 	python3 scripts/activity_check.py $< $(1) $(@:_instances.tsv=_pins.tsv) --allow-zeroed
@@ -133,7 +136,7 @@ power-workload: $(POWER_DIR)/workload/workload_instances.tsv
 
 POWER_LIMITS ?= signoff/babbitt_dpd.limits.toml
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --limits $(POWER_LIMITS) \
-    $(foreach macro,$(MACROS),--macro-lib $(LIB_DIR)/$(macro).lib)
+    $(foreach macro,$(POWER_MACROS),--macro-lib $(LIB_DIR)/$(macro).lib)
 
 power-signoff-breakdown:
 	$(POWER_BREAKDOWN) $(POWER_SIGNOFF_TABLE) --label "sign-off workload"
