@@ -83,3 +83,17 @@ babbitt_dpd_lp,setup_slack_ns,0.009442
 babbitt_dpd_lp,synth_cells,44368
 babbitt_dpd_lp,timed_endpoints,37146
 babbitt_dpd_lp,wire_length_um,251495
+babbitt_dpd_wide,bench_update_cycles,32587
+babbitt_dpd_wide,cell_area_um2,7697.29
+babbitt_dpd_wide,core_area_um2,24213.1
+babbitt_dpd_wide,die_area_um2,24927.7
+babbitt_dpd_wide,excepted_endpoints,2466
+babbitt_dpd_wide,exceptions,16
+babbitt_dpd_wide,hold_slack_ns,0.008535
+babbitt_dpd_wide,max_delays_ns,1
+babbitt_dpd_wide,period_ns,1
+babbitt_dpd_wide,power_mw,43.1568
+babbitt_dpd_wide,setup_slack_ns,0.00993
+babbitt_dpd_wide,synth_cells,44167
+babbitt_dpd_wide,timed_endpoints,37101
+babbitt_dpd_wide,wire_length_um,257262
