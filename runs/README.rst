@@ -485,6 +485,29 @@ stage gives no such figure.
        checks on the six blocks; five releases' digests equal; hand-off
        views of 3.0 built and checked; DRC draws seed 2 and 3 pass; 156
        minutes
+   * - wide_closure
+     - d6db1c8
+     - release 3.1, sign-off
+     - +9.9
+     - 0
+     - +8.5
+     - 1 edge by 1 track (within the reserve)
+     - 0
+     - 12,327
+     - first full run with one fakeram7_256x256: SIGNOFF PASS (28) with
+       --record at 6735eeb; RAM pins 2.8 ps ahead of the register mean
+       without the raise, clk 302.0 ps at SS (aim 282.5, missed); 2,300
+       hold buffers; 43.16 mW
+   * - ci_wide
+     - cf67c88
+     - CI, release 3.1 in the layout lane, an early check on every level
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 28 steps in 21.4 minutes, beside a sign-off run on eight cores
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
