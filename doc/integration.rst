@@ -37,11 +37,26 @@ drop-in for release 3.0. Its hand-off LEF equals release 3.0's in the
 outline, the pins and the obstructions, and every port changes in the same
 cycle to the same value as on release 3.0 in every bench run, ID included
 (interface version 3, 0xBD0300LL). A chip floorplan, its wiring and the
-software made for release 3.0 take release 3.1 as they are. The block is
-not laid out yet, so the figures of this section will come from its
-sign-off run and closure record (run record wide_closure).
+software made for release 3.0 take release 3.1 as they are. The figures
+below come from its sign-off run and closure record (run record
+wide_closure).
 
-.. figures: from the closure record
+======================== ========================= =========================
+Figure                   Release 3.0               Release 3.1
+======================== ========================= =========================
+hand-off LEF             release 1.3's pins moved  byte for byte release 3.0's
+clk insertion at SS      273.2 ps mean             302.0 ps mean
+clk insertion at FF      146.8 ps mean             162.2 ps mean
+ring_clk at SS           161.5 ps mean             131.2 ps mean
+port skew at SS          11.6 ps                   8.0 ps
+power, TT workload       45.96 mW                  43.16 mW
+static drop              0.65% VDD, 0.68% VSS      0.90% VDD, 0.91% VSS
+worst drop at a RAM      4.8 mV, eastern pair      5.4 mV, capture RAM
+======================== ========================= =========================
+
+The clock arrives about 29 ps later at SS than in release 3.0, so a chip
+that balances its clock to the block's insertion must take the new
+figure from the Liberty views.
 
 ======================== =====================================================
 Item                     Change from release 3.0

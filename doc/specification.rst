@@ -2170,6 +2170,10 @@ arrival at the RAM pins. The aim is release 3.0's. At SS the RAM pins
 are to arrive within 15 ps of the register mean, and the ``clk``
 insertion is to be at most 282.5 ps. The closure record reports both
 beside release 3.0's figures, with the cause if either is missed.
+Measured at global route on the first floorplan, the raise put all three
+RAM pins about 30 ps ahead of the register mean at SS, and without it
+they arrive 0 to 18 ps after it, so release 3.1 leaves the RAM gates on
+their own nets.
 
 Spare cells and power grid
 --------------------------
