@@ -131,6 +131,15 @@ routed length of every net with its repeaters)::
     basis bus     9,261 um        8,752 um
     all nets      251,235 um      257,262 um
 
+The worst setup at SS on each bus, from sign-off's SPEF of the final
+block (a scratch timing session)::
+
+    read   +570.3 ps   u_capture.u_ram.u_macro/rd_out[7] to u_basis.x_re_1[7]
+    write  +562.7 ps   u_capture.sample[7] to u_capture.u_ram.u_macro/wd_in[39]
+    basis  +661.0 ps   u_basis.terms[517] to u_lane_1.u_lane.bus[517]
+
+None of the three buses comes near the block's worst path.
+
 Clock trees
 -----------
 
@@ -276,7 +285,21 @@ The worst drop, 6.27 mV VDD and 6.38 mV VSS, lies at the capture RAM's pin
 edge (x = 70 um, y = 66 um), where the 16 mW is drawn with the cells
 around it.
 
-.. power: IDLE from the method of record power_release_1_1
+IDLE power comes from the method of record power_release_1_1 on the
+final netlist, with the ID of interface version 3 and sign-off's TT
+extraction::
+
+    make power-analysis POWER_LEVEL=wide POWER_IDLE_ID=bd030003 \
+        POWER_SPEF=build/signoff/wide_record/parasitics/TT.spef \
+        POWER_SIGNOFF_TABLE=build/signoff/wide_record/power/instances.tsv
+    Sequential    1.485 mW   50.2%
+    Clock         1.069 mW   36.1%
+    Macro         0.387 mW   13.1%
+    POWER instances 226148 internal 1.999 mW switching 0.562 mW leakage 0.399 mW total 2.960 mW
+
+Against release 3.0's 3.307 mW, the RAMs' leakage is half (0.387 against
+0.773 mW by the kit's views) and the clock tree draws 1.069 mW (1.029 mW).
+The RAM clock pins see no edge in the window.
 
 The own checks passed 4 of 4 on the final block (``make
 wide-own-checks``)::
