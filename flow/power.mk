@@ -134,7 +134,8 @@ power-workload: $(POWER_DIR)/workload/workload_instances.tsv
 
 # Breakdowns
 
-POWER_LIMITS ?= signoff/babbitt_dpd.limits.toml
+# The RAM powers of release 3.1's limits name its wide capture RAM
+POWER_LIMITS ?= $(if $(filter wide,$(POWER_LEVEL)),signoff/$(TOP)_wide.limits.toml,signoff/$(TOP).limits.toml)
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --limits $(POWER_LIMITS) \
     $(foreach macro,$(POWER_MACROS),--macro-lib $(LIB_DIR)/$(macro).lib)
 

@@ -299,7 +299,12 @@ extraction::
 
 Against release 3.0's 3.307 mW, the RAMs' leakage is half (0.387 against
 0.773 mW by the kit's views) and the clock tree draws 1.069 mW (1.029 mW).
-The RAM clock pins see no edge in the window.
+The RAM clock pins see no edge in the window. The same method on the
+workload gave 19.128 mW of cells and RAM views against sign-off's
+19.157 mW, with the capture RAM's clock pin at 0.909 mW (6.8e8 edges a
+second). Its first run stopped in the breakdown, which looked for the
+wide RAM's fixed power in release 1.x's limits, so the power analysis now
+reads release 3.1's limits for ``POWER_LEVEL=wide``.
 
 The own checks passed 4 of 4 on the final block (``make
 wide-own-checks``)::
