@@ -508,6 +508,21 @@ stage gives no such figure.
      - -
      - -
      - 28 of 28 steps in 21.4 minutes, beside a sign-off run on eight cores
+   * - release_3_1
+     - 6735eeb
+     - all seven levels, sign-off
+     - +9.9
+     - 0
+     - +8.5
+     - 1 edge by 1 track (within the reserve)
+     - 0
+     - 12,327
+     - release: SIGNOFF PASS on babbitt_dpd (29), babbitt_dpd_eco1 (30),
+       babbitt_dpd_1229mhz (29), babbitt_dpd_lp (29), babbitt_dpd_eco2
+       (30), babbitt_dpd_compact (29) and babbitt_dpd_wide (29), nothing
+       open, lock compared; own checks on the seven blocks; six releases'
+       digests equal; hand-off views of 3.1 built, LEF equal to 3.0's; DRC
+       draws seed 2 and 3 pass; 201 minutes
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
