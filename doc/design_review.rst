@@ -10,7 +10,8 @@ work on the released block has sections of its own, ECO 1 with rows E1 to
 E6, the 1228.8 MHz speed grade with rows G1 to G5, the power-recovery
 release 1.2 with rows P1 to P5, the metal-only ECO 2 of release 1.3
 with rows M1 to M7, the compact derivative release 3.0 with rows C1 to
-C5, and the wide capture buffer of release 3.1 with rows W1 to W5.
+C5, the wide capture buffer of release 3.1 with rows W1 to W5, and the
+clock tree and hold repair of release 3.2 with rows T1 to T5.
 
 .. list-table::
    :header-rows: 1
@@ -761,3 +762,100 @@ CI record of release 3.0. Rows W1 to W5 are the result.
      - minor
      - The integration notes list both.
      - The integration notes' section Release 3.1, wide capture buffer.
+
+Clock tree and hold repair, release 3.2
+=======================================
+
+The plan of release 3.2, release 3.1 with its clock tree, placement and
+hold repair planned for the wide floorplan (the specification's section
+Release 3.2: the clock tree and hold repair planned for the wide
+floorplan), was reviewed against the statement of work, the closure
+records of releases 3.0 and 3.1, the clock tree, global route, margin and
+outline scripts, the tree builder's settings, the specification's section
+Clock tree, the hold buffer and density scripts and the CI record of
+release 3.1. The cases were normal operation, scan shift, the corners,
+hold at FF, ``ring_clk``, the resets and early RAM clocks, against the
+setup, hold, density, routing, CI and release-run budgets.
+
+No fault was found in the following. The ``clk`` pin is 155 to 158 um
+from the three outer corners of the core, against 197 um from release
+3.1's root to the northwest corner. RAM pins 30 to 50 ps early are safe
+for the read paths, with the macro's 218 ps clock-to-output, and for the
+capture buses, with +562.7 and +570.3 ps of setup. The unchanged netlist,
+floorplan and LEF keep release 3.2 a drop-in for release 3.1. Port skew
+and the crossing bounds are not affected, and the aims for hold buffers
+and bins lie near release 3.0's figures. Rows T1 to T5 are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Release 3.1's tightest gcells (98%) and its last overflowed edge lie
+       under the horizontal notch edge at x = 80 to 103 um, not beside the
+       capture RAM's pin edge at x = 67.65 um, where no gcell was over
+       capacity. A strip of lower density along the pin edge lowers the
+       99.4% bin but pushes cells east into that band. The plan also fixed
+       the root and trunk at the ``clk`` pin, (89.15, 71.1) um, 10 um from
+       the tightest gcell.
+     - serious
+     - Two causes with a fix each. The pin edge gets room for the bins,
+       and the band under the notch edge gets a partial blockage or a
+       lower density, judged at global route. The root is placed near the
+       pin from the congestion map, off the tightest gcells.
+     - Run record wide_cts_closure, sections Global route (busiest gcells
+       and overflow after repair), Placement (busiest bins placed and
+       final) and Clock trees (the root's place).
+   * - T2
+     - The plan took new hold margins from release 3.1's stages against
+       its final block. That block carries another tree and 7,209 Vt swaps
+       made after the global route, and on another tree of the same
+       floorplan (d2a2594) the gap moved by 3 to 3.5 ps from b7f23e3's.
+       Nothing repairs hold after the global route, so an endpoint
+       repaired to +4 ps can sign off near -2.8 ps at FF.
+     - serious
+     - The block is first built with 8 and 7 ps. Both gaps are measured
+       on release 3.2's own routed block before recovery, against
+       sign-off's SPEF, and a margin is lowered only to its measured
+       figure, never below 3.0 ps plus the drift from global route to the
+       routed extraction.
+     - Run record wide_cts_closure, sections Margins and Hold buffers.
+       Sign-off of ``babbitt_dpd_wide_cts``, hold at SS and FF in both
+       modes.
+   * - T3
+     - Release 3.1's pairing-stage gate already stood among its registers.
+       Its long wire was its input, fed from a leaf 43 um away, because the
+       builder clustered the gate with registers. Moving the gates to the
+       centres of their sinks leaves that unchanged.
+     - moderate
+     - Every register and RAM gate is driven from a trunk net outside the
+       leaf clusters, and each gate's driver level and input wire are
+       reported.
+     - ``make wide-cts-layout-reports``, the clock report at SS and FF
+       with each gate's driver, input wire and distance. Run record
+       wide_cts_closure, section Clock trees (levels and insertion at SS).
+   * - T4
+     - The plan gave CI release 3.2's layout steps and release 3.1's lock,
+       design, bench and early check, so coverage and mutants, which the
+       statement asks of CI, ran nowhere. Putting them back as release
+       3.1's steps takes CI to about 23 minutes and runs the same RTL and
+       bench twice.
+     - moderate
+     - Design, bench, coverage and mutants run once, on release 3.2, whose
+       RTL is release 3.1's. Release 3.1 keeps lock and its early check.
+     - CI record ci_wide_cts, with every level's early check and its wall
+       time.
+   * - T5
+     - The aim of 20 ps register skew was tighter than the tree builder's
+       bound of 25 ps, which the plan left as it was. The final trees gave
+       19.8 to 20.5 ps at SS in releases 1.0, 1.2, 3.0 and 3.1, and
+       22.8 ps in release 1.1, each within that bound.
+     - minor
+     - The aim is skew within the builder's 25 ps bound, reported beside
+       release 3.1's 19.8 ps.
+     - ``make wide-cts-layout-reports``, the clock report at SS and FF.

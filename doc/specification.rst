@@ -2247,3 +2247,234 @@ of its RTL, take the layout lane. Release 3.0 keeps lock, design and
 bench. Every level keeps its early check in CI. Releases 1.2, 1.3 and 3.0,
 which CI no longer places, take it on their synthesized netlists, and
 release 3.0's netlist is release 1.3's, from the same sources.
+
+Release 3.2: the clock tree and hold repair planned for the wide floorplan
+==========================================================================
+
+Release 3.1 put the capture buffer into one wide macro but kept release
+3.0's clock tree settings and hold repair. On the new floorplan the tree
+came out one level deeper and 29 ps later, and the hold repair nearly
+doubled. Release 3.2 is release 3.1 with its clock tree, placement and
+hold repair planned for that floorplan.
+
+The RTL and the synthesized netlist are release 3.1's. The netlist is
+kept byte for byte, and the level checks it against release 3.1's digest
+(``eco/release_3_1_synth.sha256``) before the floorplan, so a change in
+synthesis or in a shared source stops the build there. The outline, the
+macros' places and orientations, the pins, the power grid, the 24 spare
+groups with four flops on ``ring_clk``, the floorplan check and the
+hand-off LEF are release 3.1's as well. A change to any of them needs a
+reason from a report, and the closure record states it. Release 3.2 is a
+drop-in for release 3.1.
+
+Level and build
+---------------
+
+The release is the sign-off level ``babbitt_dpd_wide_cts`` (configuration
+signoff/babbitt_dpd_wide_cts.toml), built in build/wide_cts. Its locked
+limits, signoff/babbitt_dpd_wide_cts.limits.toml, are release 3.1's, and
+the testbench stays locked. The closure record is run record
+wide_cts_closure, the release run's record is release_3_2, and the
+release digests are kept in ``eco/release_3_2.sha256``.
+
+What changes for the chip
+-------------------------
+
+=========================== ================================================
+Item                        Change from release 3.1
+=========================== ================================================
+timing models, SPEF         new, from the new layout
+netlist                     release 3.1's logic with new clock, repair and
+                            hold buffers and the Vt of the new recovery
+scan chains                 restitched by the new placement, so the chip's
+                            scan patterns change
+``clk`` insertion           new (section Aims below)
+outline, pins, LEF          unchanged, with a LEF equal to release 3.1's
+macros, power grid, spares  release 3.1's
+ID, registers, ports        release 3.1's, every port event in the same
+                            cycle (interface version 3)
+=========================== ================================================
+
+Release 3.1's clock tree and hold repair
+----------------------------------------
+
+The final blocks of releases 3.0 and 3.1 (run records compact_closure and
+wide_closure) compare as follows, with timing at SS:
+
+=============================================== ============== ==============
+Figure                                          Release 3.0    Release 3.1
+=============================================== ============== ==============
+``clk`` insertion, register mean                273.2 ps       302.0 ps
+``clk`` levels                                  6              7
+register skew                                   20.5 ps        19.8 ps
+RAM pins against the register mean              27.4 ps ahead  2.8 ps ahead
+hold buffers                                    1,253          2,300
+hold buffers at RAM inputs                      22             177
+busiest bin of 10 x 10 um, final                77.9%          99.4%
+gcell edges over the adjusted capacity after    none           1
+the global route's repair
+=============================================== ============== ==============
+
+The busiest bin of release 3.1 lies beside the capture RAM's pin edge,
+where the RAM's input hold buffers stand with the capture registers.
+
+The tree builder places the root buffer at the centre of its sinks. With
+the capture RAM in the southwest, that centre is (105.2, 48.7) um, in the
+southeast quarter and 38.5 um from the ``clk`` pin at (89.15, 71.1) um.
+From there the northwest corner of the core is 197 um away (Manhattan),
+while the pin itself is 155 to 158 um from each of the three outer
+corners. The branches to the northwest are thus about 40 um longer than a
+tree from the pin needs.
+
+The latest sinks are the capture pairing stage's registers beside the
+RAM's pins. Their clock gate stands among them at (71.9, 59.0) um, but
+the builder took the gate into a register leaf cluster and fed it from a
+register leaf at (105.5, 68.4) um, 43 um away. That wire lies on the path
+to the latest sinks. The RAM pins arrived nearly on time, which cost the
+RAM inputs 177 hold buffers (section RAM clock arrival below), and the
+deeper tree adds skew between the lanes' registers and the basis
+generator's.
+
+Clock tree
+----------
+
+The tree starts at the ``clk`` pin. The root buffer and the trunk's first
+branch points are placed near the pin and fixed before the tree is built,
+and the builder builds the rest of the tree below them. The pin is also
+close to release 3.1's tightest routing, 98% of what detailed routing can
+fill at x = 99.2 to 101.5 um on the horizontal notch edge, where the
+lanes' nets turn into the elbow. The root's exact place is therefore
+chosen from the global route's congestion map, a few um off the tightest
+gcells. The closure record gives the place chosen and the longest
+root-to-sink wire beside release 3.1's.
+
+Every clock gate is driven from a trunk net, stands outside the register
+leaf clusters and is placed near the centre of its own sinks. This holds
+for the RAM gates and for the register gates, which are one for each lane
+and one each for the basis generator, the capture pairing stage, the solve
+unit and the converter. The clock report (``make
+wide-cts-layout-reports``) gives each gate's driver level, its input wire
+and its distance to the centre of its sinks, at SS and FF.
+
+The leaf clustering is derived again from the sink density of this
+placement, as release 3.0 derived its own. The register skew must stay
+within the builder's bound of 25 ps.
+
+RAM clock arrival
+-----------------
+
+Every RAM input needs about 50 ps of hold at each corner. With the RAM
+pins on time, as release 3.1 aimed, its RAM inputs took 177 hold buffers,
+while release 3.0 ran them 27 ps early and needed 22. An early RAM clock
+takes setup from the write paths and hold from the read paths. The read
+and write buses keep more than 560 ps of setup at SS, and the RAMs'
+218 ps clock-to-output covers the read paths' hold.
+
+The RAM pins of release 3.2 therefore arrive ahead of the register mean
+by what their inputs' hold needs. The lead is chosen for each macro from
+measurement, and the closure record gives it with the read paths' hold and
+the write paths' setup. Release 3.1's aim of RAM pins within 15 ps of the
+register mean is withdrawn for this design. On this floorplan it costs
+about 150 hold buffers at the RAM inputs to keep setup that the buses do
+not need.
+
+Placement
+---------
+
+Two places were crowded in release 3.1, for different reasons, and each
+gets its own fix.
+
+Beside the capture RAM's 523-pin edge the final bins reached 99.4% with
+the pin cells, the capture registers and the RAM's input hold buffers,
+although no gcell there was over capacity. Room for them comes from a
+density bound or cell padding in a strip along the pin edge, sized from
+release 3.1's final bins.
+
+Under the horizontal notch edge, at x = 80 to 103 um, the lanes' and the
+capture unit's nets turn from the south arm into the elbow. Release 3.1's
+tightest gcells and its last overflowed edge lie there. The strip along
+the pin edge pushes cells east toward this band, so a partial placement
+blockage or a lower density is set there as well, judged at global route.
+The global route must end its repair with no gcell edge over its adjusted
+capacity.
+
+Hold repair and margins
+-----------------------
+
+The hold repair keeps a margin over the flow's estimate, 8 ps at the
+clock tree and 7 ps at global route. Both are the least gaps to sign-off
+measured on release 1.0's layout at b7f23e3 (run record
+clock_tree_scan_order). On another tree of the same floorplan (d2a2594)
+the same measurement moved by 3 to 3.5 ps. Nothing repairs hold after the
+global route, so a margin that is too small shows only at sign-off. With
+b7f23e3's gap of -6.81 ps at global route, for example, an endpoint
+repaired to +4 ps would have signed off near -2.8 ps at FF.
+
+Release 3.2 is first built with 8 and 7 ps. On its own routed block,
+before recovery, both gaps are measured against sign-off's SPEF, and a
+margin is lowered only to its measured figure. It is never lowered below
+the recovery's hold margin of 3.0 ps plus the drift from global route to
+the routed extraction. The closure record gives the measurement and the
+margins used. The locked hold uncertainty of 8 ps and the recovery's
+margins do not change.
+
+The hold report lists every hold buffer by its place, by the leaves whose
+skew it bridges and by the stage that inserted it.
+
+Aims
+----
+
+The aims below are the plan's, not sign-off limits. Sign-off holds release
+3.1's limits. The closure record reports each aim from the project's own
+scripts, beside releases 3.0 and 3.1, with timing at SS and power at TT.
+
+=================================== =========== =========== =======================
+Figure                              Release 3.0 Release 3.1 Aim of release 3.2
+=================================== =========== =========== =======================
+``clk`` insertion, register mean    273.2 ps    302.0 ps    at most 282.5 ps
+``clk`` levels                      6           7           at most 6
+register skew                       20.5 ps     19.8 ps     within 25 ps
+RAM pins against the register mean  27.4 ps     2.8 ps      ahead by what their
+                                    ahead       ahead       inputs' hold needs
+hold buffers at RAM inputs          22          177         at most 40
+hold buffers                        1,253       2,300       at most 1,300
+busiest bin, final                  77.9%       99.4%       at most 90%
+gcell edges over after the global   none        1           none
+route's repair
+power, TT workload, after recovery  45.96 mW    43.16 mW    below 43.16 mW
+leakage at SS, after recovery       152.0 uW    156.4 uW    below 156.4 uW
+=================================== =========== =========== =======================
+
+An aim that is still missed after three different, well-founded attempts
+is reported with its best figure and its cause.
+
+Verification of release 3.2
+---------------------------
+
+Equivalence is checked between the final netlist and release 3.1's RTL,
+which is release 3.2's. The bench's twelve runs must pass on the final
+netlist, and the own checks run on the new block.
+
+Release 3.1's comparison bench drives the u and v streams apart only in
+its workload run, so a fault between those two streams would show in one
+run alone. It gets runs of its own in which all four capture streams
+differ in every sample, so a fault between any two streams shows in more
+than one run. Each of these runs must be seen to fail on a faulty copy.
+The lint script lints each level's copy of the sources with that level's
+models.
+
+Sign-off, CI and release
+------------------------
+
+``make signoff`` builds and judges all eight levels, checks the digests of
+the seven earlier releases (release 3.1's from ``eco/release_3_1.sha256``)
+and runs the own checks on each block. Seven levels took 201 minutes (run
+record release_3_1), and eight will take about 250. Release 3.2 is to pass
+sign-off under the release bars on all eight levels, with hand-off views
+from its final database and a hand-off LEF equal to release 3.1's.
+
+CI keeps to about 20 minutes. The layout lane takes release 3.2's design,
+bench, coverage and mutants, which run once on release 3.1's RTL, and its
+layout through placement with the floorplan check, equivalence and early
+check. Release 3.1 keeps lock and its early check on its synthesized
+netlist. Every level keeps its early check in CI.
