@@ -86,6 +86,7 @@ export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/wide_sources.mk
 -include flow/wide.mk
 -include flow/wide_compare.mk
+-include flow/lint_levels.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
 	@test -n "$(LAYOUT_FLOORPLAN)" || { echo "flow/layout.mk gives no floorplan stage"; exit 1; }
@@ -160,7 +161,8 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 
 # CI
 #
-# The first steps check the model and the generated cases. Then two lanes
+# The first steps lint every level's sources with its own models and check
+# the model and the generated cases. Then two lanes
 # run side by side, each with a build folder of its own, so that neither
 # rewrites a content stamp that the other reads. The layout lane, in the
 # build folder, takes release 3.1 through placement with its floorplan,
@@ -173,7 +175,7 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 # to 1.3 and the early checks of releases 1.0, 1.1 and 2.0 on their
 # synthesized netlists. Each lane logs to build/ci and counts its steps,
 # and .ci/run calls make ci.
-CI_FIRST_STEPS := lint model-test cases-check
+CI_FIRST_STEPS := lint-levels lint-levels-fails model-test cases-check
 CI_LAYOUT_STEPS := wide-place wide-function wide-floorplan-check wide-floorplan-check-fails \
     wide-macro-check-fails wide-sources-check-fails wide-equiv wide-early function-compact \
     early-compact-synth early-eco2 early-lp-synth

@@ -11,8 +11,16 @@ if [[ ${#sources[@]} -eq 0 ]]; then
     exit 1
 fi
 
-# Simulation models of the macros and of the kit's clock gate cell
-models=(rtl/macros/*.sv tb/models/*.sv)
+# RAM and kit cell models from the tree that holds the design's RTL
+ram_models=$(python3 scripts/design_macros.py --models "$design")
+read -ra models <<< "$ram_models"
+root=${models[0]%rtl/macros/*}
+cell_models=("$root"tb/models/*.sv)
+if [[ ! -f ${cell_models[0]} ]]; then
+    echo "lint: no cell models in ${root}tb/models" >&2
+    exit 1
+fi
+models+=("${cell_models[@]}")
 model_options=()
 for model in "${models[@]}"; do
     model_options+=(--model "$model")
