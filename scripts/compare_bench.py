@@ -255,10 +255,12 @@ def shim_text(top, header, old, new, clocks, source_note):
         lines.append("    );")
         lines.append("")
 
+    # A run of the bench on other cases names itself with +compare_run
     lines.append("    string run_name;")
     lines.append("")
     lines.append("    initial begin")
-    lines.append("        if (!$value$plusargs(\"test=%s\", run_name)) run_name = \"workload\";")
+    lines.append("        if (!$value$plusargs(\"compare_run=%s\", run_name)")
+    lines.append("                && !$value$plusargs(\"test=%s\", run_name)) run_name = \"workload\";")
     lines.append("    end")
     lines.append("")
 
