@@ -194,7 +194,8 @@ detail-route: $(LAYOUT_DIR)/9_detail_route.def
 recover: $(LAYOUT_DIR)/9_recover.def
 
 # Reports of the final layout: the clock trees at SS and FF in both modes,
-# one corner and mode a session, and the census of the hold buffers
+# one corner and mode a session, and the census of the hold buffers by
+# kind, place, stage and the clock branches they bridge
 
 LAYOUT_CLOCK_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(LAYOUT_DIR)/reports/clock_tree_$(corner)_$(mode).txt))
 LAYOUT_HOLD_CENSUS := $(LAYOUT_DIR)/reports/hold_buffers.txt
@@ -213,10 +214,28 @@ $(LAYOUT_DIR)/reports/clock_tree_%.txt: $(LAYOUT_DIR)/final.sha256 flow/clock_re
 	    || { tail -n 20 $(LAYOUT_DIR)/clock_report_$*.log; exit 1; }
 	@test -s $@ || { echo "no clock report $@"; exit 1; }
 
-$(LAYOUT_HOLD_CENSUS): $(LAYOUT_DIR)/final.sha256 scripts/hold_buffers.py | $(LAYOUT_FINAL_NETLIST)
+# A level may count its hold buffers in boxes of its own, as --region
+# options in microns (LAYOUT_HOLD_REGIONS)
+LAYOUT_HOLD_REGIONS ?=
+
+$(LAYOUT_HOLD_CENSUS): $(LAYOUT_DIR)/final.sha256 scripts/hold_buffers.py \
+    | $(LAYOUT_FINAL_NETLIST) $(LAYOUT_FINAL_DEF) $(LAYOUT_DIR)/7_cts.def $(LAYOUT_DIR)/8_global_route.def
 	python3 scripts/hold_buffers.py $(LAYOUT_FINAL_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --def $(LAYOUT_FINAL_DEF) $(LAYOUT_HOLD_REGIONS) --branches \
+	    --stage 'clock tree=$(LAYOUT_DIR)/7_cts.def' --stage 'global route=$(LAYOUT_DIR)/8_global_route.def' \
 	    --json $(LAYOUT_DIR)/reports/hold_buffers.json > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
+
+# The census must stop on a final DEF that lacks one of its hold buffers
+.PHONY: hold-census-fails
+hold-census-fails: $(LAYOUT_HOLD_CENSUS)
+	mkdir -p $(BUILD)/checks/hold_census_fails
+	python3 tests/cases/checks/def_hold_removed.py $(LAYOUT_FINAL_DEF) $(BUILD)/checks/hold_census_fails/final.def
+	python3 scripts/hold_buffers.py $(LAYOUT_FINAL_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --def $(BUILD)/checks/hold_census_fails/final.def > $(BUILD)/checks/hold_census_fails/census.log; \
+	    status=$$?; cat $(BUILD)/checks/hold_census_fails/census.log; \
+	    test $$status -eq 2 && grep -q '^FAIL the census could not run: hold[0-9]* is missing from the final DEF$$' \
+	        $(BUILD)/checks/hold_census_fails/census.log
 
 # Picture of the placed block
 #
