@@ -86,6 +86,7 @@ export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/wide_sources.mk
 -include flow/wide.mk
 -include flow/wide_compare.mk
+-include flow/wide_cts.mk
 -include flow/lint_levels.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
@@ -162,23 +163,23 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 # CI
 #
 # The first steps lint every level's sources with its own models and check
-# the model and the generated cases. Then two lanes
-# run side by side, each with a build folder of its own, so that neither
-# rewrites a content stamp that the other reads. The layout lane, in the
-# build folder, takes release 3.1 through placement with its floorplan,
-# macro and source checks, the function checks with coverage and mutants
-# of its RTL, equivalence and the early check, and then, on the source
-# copies it has made, release 3.0's lock, design and bench and the early
-# checks of releases 3.0, 1.3 and 1.2 on their synthesized netlists
-# (release 3.0's is release 1.3's). The checks lane, in $(CI_DIR)/checks,
-# runs the unit benches, the lock, design and bench checks of releases 1.0
-# to 1.3 and the early checks of releases 1.0, 1.1 and 2.0 on their
-# synthesized netlists. Each lane logs to build/ci and counts its steps,
-# and .ci/run calls make ci.
+# the model and the generated cases. Then two lanes run side by side, each
+# with a build folder of its own, so that neither rewrites a content stamp
+# that the other reads. The layout lane, in the build folder, takes release
+# 3.2 through placement with its netlist, floorplan, macro and source
+# checks, the function checks with coverage and mutants of its RTL (release
+# 3.1's, run once), equivalence and the early check, and then release
+# 3.1's lock and early check on its synthesized netlist, release 3.0's
+# lock, design and bench and the early checks of releases 3.0, 1.3 and 1.2
+# on their synthesized netlists (release 3.0's is release 1.3's). The
+# checks lane, in $(CI_DIR)/checks, runs the unit benches, the lock, design
+# and bench checks of releases 1.0 to 1.3 and the early checks of releases
+# 1.0, 1.1 and 2.0 on their synthesized netlists. Each lane logs to build/ci
+# and counts its steps, and .ci/run calls make ci.
 CI_FIRST_STEPS := lint-levels lint-levels-fails model-test cases-check
-CI_LAYOUT_STEPS := wide-place wide-function wide-floorplan-check wide-floorplan-check-fails \
-    wide-macro-check-fails wide-sources-check-fails wide-equiv wide-early function-compact \
-    early-compact-synth early-eco2 early-lp-synth
+CI_LAYOUT_STEPS := wide-cts-place wide-cts-function wide-cts-netlist-check-fails wide-cts-floorplan-check \
+    wide-cts-floorplan-check-fails wide-cts-macro-check-fails wide-sources-check-fails wide-cts-equiv wide-cts-early \
+    lock-wide early-wide-synth function-compact early-compact-synth early-eco2 early-lp-synth
 CI_CHECK_STEPS := unit-test eco-unit-test lp-unit-test eco2-unit-test wide-unit-test function function-eco1 \
     function-1229mhz function-lp function-eco2 early-synth early-eco1 early-1229mhz
 CI_DIR := $(BUILD)/ci
@@ -212,53 +213,57 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Releases 1.0, 1.1, 2.0, 1.2, 1.3 and 3.0 as recorded
+# Releases 1.0, 1.1, 2.0, 1.2, 1.3, 3.0 and 3.1 as recorded
 #
 # Each rebuilds from its own scripts with the same final DEF and GDS,
 # byte for byte. The second target checks a copy whose ECO DEF has one
 # cell moved by a database unit, and passes only if the check fails.
 
 RELEASE_DIGESTS := eco/release_1_0.sha256 eco/release_1_1.sha256 eco/release_2_0.sha256 eco/release_1_2.sha256 \
-    eco/release_1_3.sha256 eco/release_3_0.sha256
+    eco/release_1_3.sha256 eco/release_3_0.sha256 eco/release_3_1.sha256
 release_digests_check = (cd $(1) && sha256sum --check --strict $(addprefix $(CURDIR)/,$(RELEASE_DIGESTS))) \
     || { echo "releases: the final DEF or GDS in $(1) differs from the recorded release"; exit 1; }
 
 .PHONY: release-digests release-digests-fails
 
 release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final \
-    compact-final
+    compact-final wide-final
 	$(call release_digests_check,$(BUILD))
 
 release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final \
-    compact-final
+    compact-final wide-final
 	rm -rf $(BUILD)/release_digests_fails
 	mkdir -p $(BUILD)/release_digests_fails/final $(BUILD)/release_digests_fails/eco1/final \
 	    $(BUILD)/release_digests_fails/grade_1229mhz/final $(BUILD)/release_digests_fails/lp/final \
-	    $(BUILD)/release_digests_fails/eco2/final $(BUILD)/release_digests_fails/compact/final
+	    $(BUILD)/release_digests_fails/eco2/final $(BUILD)/release_digests_fails/compact/final \
+	    $(BUILD)/release_digests_fails/wide/final
 	cp $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(BUILD)/release_digests_fails/final/
 	cp $(ECO_FINAL_GDS) $(BUILD)/release_digests_fails/eco1/final/
 	cp $(GRADE_DIR)/final/$(TOP).def $(GRADE_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/grade_1229mhz/final/
 	cp $(LP_DIR)/final/$(TOP).def $(LP_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/lp/final/
 	cp $(ECO2_FINAL_DEF) $(ECO2_FINAL_GDS) $(BUILD)/release_digests_fails/eco2/final/
 	cp $(COMPACT_DIR)/final/$(TOP).def $(COMPACT_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/compact/final/
+	cp $(WIDE_DIR)/final/$(TOP).def $(WIDE_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/wide/final/
 	python3 tests/cases/checks/def_nudge.py $(ECO_FINAL_DEF) $(BUILD)/release_digests_fails/eco1/final/$(TOP).def
 	( $(call release_digests_check,$(BUILD)/release_digests_fails) ) > $(BUILD)/release_digests_fails/check.log 2>&1; \
 	    status=$$?; cat $(BUILD)/release_digests_fails/check.log; \
 	    test $$status -ne 0 && grep -q 'eco1/final/$(TOP).def: FAILED' $(BUILD)/release_digests_fails/check.log
 
 # Sign-off: release 1.0's layout to GDS, ECO 1 on it, the 1228.8 MHz grade,
-# release 1.2 and ECO 2 on it, releases 3.0 and 3.1, the sign-off command
-# on all seven levels, then the project's own checks on the seven blocks
-# with the scan check's failing copy on a used spare, release 1.2's
+# release 1.2 and ECO 2 on it, releases 3.0, 3.1 and 3.2, the sign-off
+# command on all eight levels, then the project's own checks on the eight
+# blocks with the scan check's failing copy on a used spare, release 1.2's
 # assertion and port-trace steps and ECO 2's, ECO 2's faulty copies,
-# release 3.0's source, floorplan and outline checks, and release 3.1's
-# source, floorplan and macro checks and its comparison with release 3.0.
+# release 3.0's source, floorplan and outline checks, release 3.1's source,
+# floorplan and macro checks and its comparison with release 3.0, and
+# release 3.2's netlist, floorplan and macro checks.
 # It stops at the first that fails; SIGNOFF OPEN (every failure listed in
 # signoff/pending) goes on.
 
 signoff: final layout-reports eco-final eco-reports eco-frozen-check release-digests release-digests-fails \
     grade-layout-reports lp-layout-reports eco2-start-check eco2-start-check-fails eco2-final eco2-reports \
-    eco2-frozen-check eco2-frozen-check-fails compact-final compact-layout-reports wide-final wide-layout-reports
+    eco2-frozen-check eco2-frozen-check-fails compact-final compact-layout-reports wide-final wide-layout-reports \
+    wide-cts-final wide-cts-layout-reports
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_eco1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/grade_1229mhz $(SIGNOFF_ARGS)
@@ -266,6 +271,8 @@ signoff: final layout-reports eco-final eco-reports eco-frozen-check release-dig
 	signoff run signoff/$(TOP)_eco2.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco2 $(SIGNOFF_ARGS)
 	signoff run signoff/$(COMPACT_NAME).toml -D build=$(COMPACT_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/compact $(SIGNOFF_ARGS)
 	signoff run signoff/$(WIDE_NAME).toml -D build=$(WIDE_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/wide $(SIGNOFF_ARGS)
+	signoff run signoff/$(WIDE_CTS_NAME).toml -D build=$(WIDE_CTS_DIR) -D sources=$(WIDE_DIR) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/wide_cts $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-eco1
 	$(MAKE) --no-print-directory grade-own-checks
@@ -293,6 +300,11 @@ signoff: final layout-reports eco-final eco-reports eco-frozen-check release-dig
 	$(MAKE) --no-print-directory wide-macro-check-fails
 	$(MAKE) --no-print-directory wide-compare
 	$(MAKE) --no-print-directory wide-compare-fails
+	$(MAKE) --no-print-directory wide-cts-own-checks
+	$(MAKE) --no-print-directory wide-cts-netlist-check-fails
+	$(MAKE) --no-print-directory wide-cts-floorplan-check
+	$(MAKE) --no-print-directory wide-cts-floorplan-check-fails
+	$(MAKE) --no-print-directory wide-cts-macro-check-fails
 
 FORCE:
 

@@ -58,6 +58,15 @@ proc iterm_xy {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A RAM's pin stands on its edge, far from the macro's centre
+proc pin_xy {iterm} {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        return [iterm_xy $iterm]
+    }
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc late_arrival {pin_name} {
     set value [get_property [get_pins $pin_name] arrival_max_rise]
     if {$value eq "" || ![string is double -strict $value]} {
@@ -176,6 +185,85 @@ foreach port [lsort [dict keys $sinks]] {
         puts $out [format "    %-22s %5d sinks" $key [dict get $level_count $key]]
     }
 
+    # Root and the longest way from it, cell to cell
+    set root_driver [lindex [lindex [lindex $entries 0] 6] 0]
+    lassign [iterm_xy $root_driver] root_x root_y
+    set longest 0.0
+    set longest_pin ""
+    foreach entry $entries {
+        lassign $entry kind pin_name arrival buffers gates iterm stages
+        set previous ""
+        set length 0.0
+        foreach driver [concat $stages [list $iterm]] {
+            set xy [iterm_xy $driver]
+            if {$previous ne ""} {
+                set length [expr {$length + (abs([lindex $xy 0] - [lindex $previous 0]) \
+                    + abs([lindex $xy 1] - [lindex $previous 1])) / double($::dbu)}]
+            }
+            set previous $xy
+        }
+        if {$length > $longest} {
+            set longest $length
+            set longest_pin $pin_name
+        }
+    }
+    puts $out [format "  root %s at (%.1f, %.1f) um, longest way from it %.1f um to %s" \
+        [[$root_driver getInst] getName] [expr {$root_x / double($::dbu)}] [expr {$root_y / double($::dbu)}] \
+        $longest $longest_pin]
+
+    # Clock gates: the driver's level from the port, what else it drives,
+    # the input wire and the distance to the gate's own sinks
+    set gate_sinks {}
+    set free_arrivals {}
+    foreach entry $entries {
+        set gated 0
+        foreach driver [lindex $entry 6] {
+            if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                dict lappend gate_sinks [[$driver getInst] getName] [list [lindex $entry 5] [lindex $entry 2]]
+                set gated 1
+            }
+        }
+        if {!$gated} {
+            lappend free_arrivals [lindex $entry 2]
+        }
+    }
+    foreach gate_name [lsort [dict keys $gate_sinks]] {
+        set gate [$block findInst $gate_name]
+        lassign [trace_to_port [$gate findITerm CLK]] gate_port gate_stages
+        set driver [lindex $gate_stages end]
+        set registers 0
+        foreach load [[$driver getNet] getITerms] {
+            if {![$load isOutputSignal] && [is_sink_master [[$load getInst] getMaster]]} {
+                incr registers
+            }
+        }
+        lassign [iterm_xy $driver] driver_x driver_y
+        lassign [iterm_xy [$gate findITerm CLK]] gate_x gate_y
+        set sum_x 0.0
+        set sum_y 0.0
+        set gated [dict get $gate_sinks $gate_name]
+        set arrivals {}
+        foreach sink $gated {
+            lassign $sink iterm arrival
+            lassign [pin_xy $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend arrivals $arrival
+        }
+        set centre_x [expr {$sum_x / [llength $gated]}]
+        set centre_y [expr {$sum_y / [llength $gated]}]
+        lassign [stats $arrivals] low mean high
+        puts $out [format "  gate %-36s sinks %4d  driver level %d %-30s with %d registers  input %5.1f um  to sink centre %5.1f um  at %6.1f  sinks %6.1f to %6.1f" \
+            $gate_name [llength $gated] [llength $gate_stages] [[$driver getInst] getName] $registers \
+            [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / double($::dbu)}] \
+            [expr {(abs($gate_x - $centre_x) + abs($gate_y - $centre_y)) / double($::dbu)}] \
+            [late_arrival "$gate_name/CLK"] $low $high]
+    }
+    if {[llength $free_arrivals]} {
+        lassign [stats $free_arrivals] low mean high
+        puts $out [format "  no gate: sinks %4d at %6.1f to %6.1f" [llength $free_arrivals] $low $high]
+    }
+
     # The five latest sinks, stage by stage
     set latest [lrange [lsort -real -decreasing -index 2 $entries] 0 4]
     foreach entry $latest {
@@ -200,6 +288,43 @@ foreach port [lsort [dict keys $sinks]] {
         }
         puts $out [format "    cell to cell distance along the path %.1f um" $wire_total]
     }
+}
+# RAM paths: the write side into each RAM's inputs and the read side from
+# its outputs, worst setup and hold, beside the pin's lead on the registers
+proc worst_slack_of {paths} {
+    if {![llength $paths]} {
+        return "none"
+    }
+    return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+
+set register_mean [lindex [stats [lmap entry [dict get $sinks clk] {
+    expr {[lindex $entry 0] eq "register" ? [lindex $entry 2] : [continue]}
+}]] 1]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend inputs "$name/[[$iterm getMTerm] getName]"
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs "$name/[[$iterm getMTerm] getName]"
+        }
+    }
+    set arrival [late_arrival "$name/clk"]
+    puts $out [format "RAM %s: clock pin at %.1f, %.1f ahead of the register mean; write side setup %s hold %s; read side setup %s hold %s" \
+        $name $arrival [expr {$register_mean - $arrival}] \
+        [worst_slack_of [find_timing_paths -to [get_pins $inputs] -path_delay max]] \
+        [worst_slack_of [find_timing_paths -to [get_pins $inputs] -path_delay min]] \
+        [worst_slack_of [find_timing_paths -through [get_pins $outputs] -path_delay max]] \
+        [worst_slack_of [find_timing_paths -through [get_pins $outputs] -path_delay min]]]
 }
 close $out
 puts "clock report written to $report_file"

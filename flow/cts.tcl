@@ -30,8 +30,23 @@ if {[info exists ::env(LAYOUT_CLOCK_CLUSTERING)]} {
         lappend clustering -sink_clustering_buffer $cluster_buffer
     }
 }
+# A level with a planned trunk gives its root's place (LAYOUT_CLOCK_ROOT)
+if {[info exists ::env(LAYOUT_CLOCK_ROOT)]} {
+    source [file join $flow_dir clock_trunk.tcl]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R {*}$clock_tree_options {*}$clustering
 report_cts -out_file $results_dir/reports/cts.rpt
+
+# The builder balances the free branch against the gates on its estimate,
+# which reads the long trunk wires to the gates faster than they route. A
+# level that measured the difference on its routed trees gives the free
+# branch a weaker buffer once the tree is built (LAYOUT_CLOCK_FREE_BUFFER).
+if {[info exists ::env(LAYOUT_CLOCK_FREE_BUFFER)]} {
+    unset_dont_touch [get_cells [$branch getName]]
+    $branch swapMaster [[ord::get_db] findMaster $::env(LAYOUT_CLOCK_FREE_BUFFER)]
+    set_dont_touch [get_cells [$branch getName]]
+    puts "clock trunk: [$branch getName] now $::env(LAYOUT_CLOCK_FREE_BUFFER)"
+}
 
 # RAM clock gates
 #
@@ -155,6 +170,17 @@ set clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# The hold margin of this stage's repair, 8 ps unless the level measured
+# its own (LAYOUT_CTS_HOLD_MARGIN_PS)
+set hold_margin 8
+if {[info exists ::env(LAYOUT_CTS_HOLD_MARGIN_PS)]} {
+    set hold_margin $::env(LAYOUT_CTS_HOLD_MARGIN_PS)
+}
+if {[info exists ::env(LAYOUT_CLOCK_ROOT)]} {
+    source [file join $flow_dir ram_clock_early.tcl]
+    ram_clocks_early $hold_margin
+}
+
 set reports $results_dir/reports
 file mkdir $reports
 report_layout_clocks "clock tree"
@@ -173,7 +199,7 @@ report_layout_slack "clock tree, before repair"
 # scripts/slack_gap.py). The margin is that gap rounded up.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -29,8 +29,13 @@ repair_timing -setup
 # of hold at FF had up to 6.8 ps less hold at sign-off than this estimate
 # (893 endpoints, 1% of them beyond 5.3 ps; record clock_tree_scan_order).
 # Setup needs no margin here: sign-off found at least 4.2 ps more setup
-# slack than this estimate on every endpoint within 60 ps.
-repair_timing -hold -hold_margin 7
+# slack than this estimate on every endpoint within 60 ps. A level that
+# measured its own gap gives it in LAYOUT_GRT_HOLD_MARGIN_PS.
+set hold_margin 7
+if {[info exists ::env(LAYOUT_GRT_HOLD_MARGIN_PS)]} {
+    set hold_margin $::env(LAYOUT_GRT_HOLD_MARGIN_PS)
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

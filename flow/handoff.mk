@@ -12,7 +12,8 @@
 # 1.1's in the parent build folder. With HANDOFF_ECO2 set they come from
 # ECO 2's block, release 1.3. Release 3.0 (HANDOFF_COMPACT, laid out
 # afresh) has an outline of its own, and its LEF is held to release 1.3's
-# pins only. Release 3.1's (HANDOFF_WIDE) is held to release 3.0's whole.
+# pins only. Release 3.1's (HANDOFF_WIDE) is held to release 3.0's whole,
+# and release 3.2's (HANDOFF_WIDE_CTS) to release 3.1's.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -29,6 +30,12 @@ endif
 ifdef HANDOFF_WIDE
 ifndef LEVEL_AFRESH
 $(error HANDOFF_WIDE is release 3.1's hand-off and needs LEVEL_AFRESH, as make wide-handoff sets)
+endif
+endif
+
+ifdef HANDOFF_WIDE_CTS
+ifndef LEVEL_AFRESH
+$(error HANDOFF_WIDE_CTS is release 3.2's hand-off and needs LEVEL_AFRESH, as make wide-cts-handoff sets)
 endif
 endif
 
@@ -63,7 +70,11 @@ HANDOFF_FINAL_DIR := $(LAYOUT_FINAL_DIR)
 HANDOFF_FINAL_DEF := $(LAYOUT_FINAL_DEF)
 HANDOFF_FINAL_NETLIST := $(LAYOUT_FINAL_NETLIST)
 
-ifdef HANDOFF_WIDE
+ifdef HANDOFF_WIDE_CTS
+# Release 3.2 is a drop-in for release 3.1, with the same abstract
+HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/wide/handoff/$(TOP).lef
+HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order
+else ifdef HANDOFF_WIDE
 # Release 3.1 is a drop-in for release 3.0: outline, pins, their order and
 # the obstructions must all equal release 3.0's.
 HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/compact/handoff/$(TOP).lef

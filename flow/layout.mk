@@ -51,7 +51,9 @@ LAYOUT_CORNER_LIBS := $(subst _SS_,_FF_,$(filter %_SS_nldm_211120.lib.gz %_SS_nl
 # release 1.2's recovery margins part of the recovery's.
 LAYOUT_ENV_KEY = $(CORE_PERIOD_PS) $(LAYOUT_REPAIR_SLVT) $(LAYOUT_FAST_FLOPS)$(if $(LAYOUT_SPARES), $(LAYOUT_SPARES))$(if \
     $(LAYOUT_SPARE_RING_GROUPS), ring spares $(LAYOUT_SPARE_RING_GROUPS))$(if $(LAYOUT_CLOCK_CLUSTERING), clustering $(LAYOUT_CLOCK_CLUSTERING))$(if \
-    $(LAYOUT_PLAIN_RESET_MUX), plain reset mux)$(if $(LAYOUT_RAM_GATE_RAISE), ram gate raise $(LAYOUT_RAM_GATE_RAISE))
+    $(LAYOUT_PLAIN_RESET_MUX), plain reset mux)$(if $(LAYOUT_RAM_GATE_RAISE), ram gate raise $(LAYOUT_RAM_GATE_RAISE))$(if \
+    $(LAYOUT_CLOCK_ROOT), clock root $(LAYOUT_CLOCK_ROOT))$(if $(LAYOUT_CLOCK_FREE_BUFFER), free branch $(LAYOUT_CLOCK_FREE_BUFFER))$(if \
+    $(LAYOUT_CTS_HOLD_MARGIN_PS)$(LAYOUT_GRT_HOLD_MARGIN_PS), stage hold margins $(LAYOUT_CTS_HOLD_MARGIN_PS) $(LAYOUT_GRT_HOLD_MARGIN_PS))
 LAYOUT_MARGIN_KEY = $(if $(LAYOUT_SETUP_MARGIN_PS)$(LAYOUT_HOLD_MARGIN_PS), margins $(LAYOUT_SETUP_MARGIN_PS) $(LAYOUT_HOLD_MARGIN_PS))
 
 define layout_digest
@@ -98,7 +100,7 @@ $(LAYOUT_DIR)/detail_place.sha256: $(LAYOUT_DIR)/scan_stitch.sha256 FORCE
 	$(call layout_digest,$< flow/detail_place.tcl flow/spares.tcl flow/shift_report.tcl $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON))
 
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/detail_place.sha256 FORCE
-	$(call layout_digest,$< flow/cts.tcl flow/scan_restitch.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
+	$(call layout_digest,$< flow/cts.tcl flow/clock_trunk.tcl flow/ram_clock_early.tcl flow/scan_restitch.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNER_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(LAYOUT_DIR)/global_route.sha256: $(LAYOUT_DIR)/cts.sha256 FORCE
 	$(call layout_digest,$< flow/global_route.tcl $(LAYOUT_COMMON))

@@ -3,7 +3,8 @@
 # Release 1.1 by default. For release 1.2 give POWER_LEVEL=lp, or each
 # path on its own.
 POWER_LEVEL ?= eco1
-POWER_DESIGN ?= $(BUILD)/$(POWER_LEVEL)/design.json
+# Release 3.2 shares release 3.1's sources and design file
+POWER_DESIGN ?= $(BUILD)/$(if $(filter wide_cts,$(POWER_LEVEL)),wide,$(POWER_LEVEL))/design.json
 POWER_NETLIST ?= $(BUILD)/$(POWER_LEVEL)/final/$(TOP).v
 POWER_DEF ?= $(BUILD)/$(POWER_LEVEL)/final/$(TOP).def
 POWER_SPEF ?= $(BUILD)/signoff/$(POWER_LEVEL)/parasitics/TT.spef
@@ -134,8 +135,8 @@ power-workload: $(POWER_DIR)/workload/workload_instances.tsv
 
 # Breakdowns
 
-# The RAM powers of release 3.1's limits name its wide capture RAM
-POWER_LIMITS ?= $(if $(filter wide,$(POWER_LEVEL)),signoff/$(TOP)_wide.limits.toml,signoff/$(TOP).limits.toml)
+# The RAM powers of releases 3.1 and 3.2's limits name the wide capture RAM
+POWER_LIMITS ?= $(if $(filter wide wide_cts,$(POWER_LEVEL)),signoff/$(TOP)_$(POWER_LEVEL).limits.toml,signoff/$(TOP).limits.toml)
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --limits $(POWER_LIMITS) \
     $(foreach macro,$(POWER_MACROS),--macro-lib $(LIB_DIR)/$(macro).lib)
 

@@ -13,7 +13,7 @@ WIDE_OUTLINE := flow/outline_wide.tcl
 WIDE_PIN_DEF := $(COMPACT_DIR)/layout/1_floorplan.def
 
 .PHONY: wide-pins wide-early wide-function wide-signoff wide-own-checks wide-handoff
-.PHONY: wide-macro-check-fails wide-region-table
+.PHONY: wide-macro-check-fails wide-region-table lock-wide early-wide-synth
 
 # Layout settings of release 3.1
 #
@@ -54,6 +54,17 @@ wide-early: $(WIDE_DESIGN) wide-pins
 	signoff run signoff/$(WIDE_NAME).toml -j $(SIGNOFF_CORES) -D build=$(WIDE_DIR) \
 	    --early $(WIDE_DIR)/layout/6_detail_place.def --out $(BUILD)/signoff/early_wide
 
+# Release 3.1's lock, and its early check on its synthesized netlist,
+# for CI, which places release 3.2 instead
+lock-wide: $(WIDE_DESIGN)
+	signoff run signoff/$(WIDE_NAME).toml -j $(SIGNOFF_CORES) -D build=$(WIDE_DIR) --only lock \
+	    --out $(BUILD)/signoff/lock_wide
+
+early-wide-synth: $(WIDE_DESIGN) wide-pins
+	$(WIDE_MAKE) synth
+	signoff run signoff/$(WIDE_NAME).toml -j $(SIGNOFF_CORES) -D build=$(WIDE_DIR) \
+	    --early $(WIDE_DIR)/synth/$(TOP).v --out $(BUILD)/signoff/early_wide_synth
+
 # The function checks of sign-off with coverage and mutants of release
 # 3.1's RTL, and the placement check on the placed DEF
 wide-function: $(WIDE_DESIGN) wide-pins
@@ -80,17 +91,19 @@ wide-region-table: $(WIDE_DESIGN) wide-pins
 	    | tee $(WIDE_DIR)/region_table.txt
 
 # The floorplan check on a copy of the placed DEF with the capture RAM
-# turned to face west, away from its rows
-WIDE_FLIPPED := $(WIDE_DIR)/macro_flipped
+# turned to face west, away from its rows: level folder, its make
+define wide_macro_check_fails
+	$(2) place
+	rm -rf $(1)/macro_flipped && mkdir -p $(1)/macro_flipped
+	python3 tests/cases/floorplan_macro_flipped.py $(1)/layout/6_detail_place.def $(1)/macro_flipped/6_detail_place.def
+	python3 scripts/check_floorplan.py --outline $(WIDE_OUTLINE) --start-def $(1)/layout/3_scan_swap.def \
+	    --def $(1)/macro_flipped/6_detail_place.def $(addprefix --lef ,$(WIDE_REGION_LEFS) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
+	    --spares 'spare_*' > $(1)/macro_flipped/check.log; \
+	    status=$$?; grep -E '^(FAIL|floorplan)' $(1)/macro_flipped/check.log; \
+	    test $$status -eq 1 && grep -qE '^FAIL capture RAM .* is R0, not MY' $(1)/macro_flipped/check.log
+endef
 
 wide-macro-check-fails: $(WIDE_DESIGN) wide-pins
-	$(WIDE_MAKE) place
-	rm -rf $(WIDE_FLIPPED) && mkdir -p $(WIDE_FLIPPED)
-	python3 tests/cases/floorplan_macro_flipped.py $(WIDE_DIR)/layout/6_detail_place.def $(WIDE_FLIPPED)/6_detail_place.def
-	python3 scripts/check_floorplan.py --outline $(WIDE_OUTLINE) --start-def $(WIDE_DIR)/layout/3_scan_swap.def \
-	    --def $(WIDE_FLIPPED)/6_detail_place.def $(addprefix --lef ,$(WIDE_REGION_LEFS) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
-	    --spares 'spare_*' > $(WIDE_FLIPPED)/check.log; \
-	    status=$$?; grep -E '^(FAIL|floorplan)' $(WIDE_FLIPPED)/check.log; \
-	    test $$status -eq 1 && grep -qE '^FAIL capture RAM .* is R0, not MY' $(WIDE_FLIPPED)/check.log
+	$(call wide_macro_check_fails,$(WIDE_DIR),$(WIDE_MAKE))
 
 endif
