@@ -2348,6 +2348,18 @@ chosen from the global route's congestion map, a few um off the tightest
 gcells. The closure record gives the place chosen and the longest
 root-to-sink wire beside release 3.1's.
 
+In the layout the root is a BUFx16f fixed at (85.1, 64.7) um, 6 um from
+the pin. With the root right under the pin the global route found its
+tightest gcells at the root itself. The root drives the gates, the
+builder's trunk buffers for the small branches, and one fixed branch
+buffer that takes the 1,103 registers no gate feeds and stands at their
+centre. The root, the branch buffer and the wire from the port are kept,
+so the builder balances every branch on the root's net and builds only
+below it. Its estimate reads the long trunk wires to the gates faster
+than they route, so the free registers arrived 7 to 10 ps early on the
+routed block. The branch buffer therefore becomes a BUFx12 once the tree
+is built, which the routed trials chose (record wide_cts_closure).
+
 Every clock gate is driven from a trunk net, stands outside the register
 leaf clusters and is placed near the centre of its own sinks. This holds
 for the RAM gates and for the register gates, which are one for each lane
@@ -2397,6 +2409,15 @@ the pin edge pushes cells east toward this band, so a partial placement
 blockage or a lower density is set there as well, judged at global route.
 The global route must end its repair with no gcell edge over its adjusted
 capacity.
+
+Judged at global route, neither bound was kept, and the level places its
+cells as release 3.1 does. A bound of 62% in the pin strip pushed the
+capture registers away from the RAM's pins and raised the hold buffers
+from 760 to 1,338, while the early RAM clocks removed most of what had
+filled the strip (seven hold buffers at RAM inputs in place of 177), so
+the final bins there stay under 90% without it. Lower densities under the
+notch edge and at the inner corner left two to five edges over, against
+one to two without them. The closure record gives the trials.
 
 Hold repair and margins
 -----------------------

@@ -10,6 +10,10 @@ foreach macro $::env(LAYOUT_MACROS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros show only with the supply straps hidden
-save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+# Cells and macros show only with the supply straps hidden. A picture of
+# the clock tree (PICTURE_CLOCK=1) hides the signal wires too.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
+    lappend options -display_option {Nets/Signal false}
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

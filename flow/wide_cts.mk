@@ -13,7 +13,7 @@ WIDE_CTS_DIR := $(BUILD)/wide_cts
 WIDE_CTS_NETLIST_DIGEST := eco/release_3_1_synth.sha256
 
 .PHONY: wide-cts-netlist-check wide-cts-netlist-check-fails wide-cts-early wide-cts-function wide-cts-signoff
-.PHONY: wide-cts-own-checks wide-cts-handoff wide-cts-macro-check-fails wide-cts-margin-gaps
+.PHONY: wide-cts-own-checks wide-cts-handoff wide-cts-macro-check-fails wide-cts-margin-gaps wide-cts-picture-clock
 
 # Layout settings of release 3.2
 #
@@ -22,10 +22,17 @@ WIDE_CTS_NETLIST_DIGEST := eco/release_3_1_synth.sha256
 # with the root under the pin. The free branch takes a BUFx12 once the
 # tree is built: with its BUFx16f the free registers arrived 7 to 10 ps
 # ahead of the gated ones on the routed block. Leaves as release 3.1's.
-# The stage hold margins are the flow's, until measured on this level's
-# own routed block.
 WIDE_CTS_CLOCK_ROOT := 84.5 64.5
 WIDE_CTS_FREE_BUFFER := BUFx12_ASAP7_75t_R
+
+# Stage hold margins, from make wide-cts-margin-gaps on this level's first
+# routed block (record wide_cts_closure). Sign-off at FF found up to
+# 7.31 ps less hold than the clock tree's estimate and 4.83 ps less than
+# the global route's, and the routed extraction up to 4.95 ps less than the
+# global route's estimate. Neither margin may go below the recovery's
+# 3.0 ps plus that 4.95 ps, so both are 8 ps.
+WIDE_CTS_CTS_HOLD_MARGIN_PS := 8
+WIDE_CTS_GRT_HOLD_MARGIN_PS := 8
 # The capture RAM's pin strip and the band under the notch edge, where
 # release 3.1 was crowded
 WIDE_CTS_HOLD_REGIONS := --region "pin strip=69.65,1.1,79.65,87.1" --region "notch band=80,61.1,103,71.1"
@@ -33,6 +40,7 @@ WIDE_CTS_MAKE = CORE_PERIOD_PS=1000 LAYOUT_SPARES=1 LAYOUT_SPARE_RING_GROUPS=4 \
     LAYOUT_OUTLINE=$(WIDE_OUTLINE) LAYOUT_PIN_DEF=$(WIDE_PIN_DEF) LAYOUT_CLOCK_CLUSTERING='$(WIDE_CLOCK_CLUSTERING)' \
     LAYOUT_RAM_GATE_RAISE=0 LAYOUT_CLOCK_ROOT='$(WIDE_CTS_CLOCK_ROOT)' LAYOUT_CLOCK_FREE_BUFFER=$(WIDE_CTS_FREE_BUFFER) \
     LAYOUT_SETUP_MARGIN_PS=$(WIDE_SETUP_MARGIN_PS) LAYOUT_HOLD_MARGIN_PS=$(WIDE_HOLD_MARGIN_PS) \
+    LAYOUT_CTS_HOLD_MARGIN_PS=$(WIDE_CTS_CTS_HOLD_MARGIN_PS) LAYOUT_GRT_HOLD_MARGIN_PS=$(WIDE_CTS_GRT_HOLD_MARGIN_PS) \
     LAYOUT_HOLD_REGIONS='$(WIDE_CTS_HOLD_REGIONS)' \
     $(MAKE) --no-print-directory LEVEL_AFRESH=1 RELEASE_BUILD=$(BUILD) BUILD=$(WIDE_CTS_DIR) DESIGN=$(WIDE_DESIGN) \
     SIGNOFF_CONFIG=signoff/$(WIDE_CTS_NAME).toml
@@ -72,6 +80,17 @@ handoff: wide-cts-handoff
 
 wide-cts-macro-check-fails: wide-cts-netlist-check
 	$(call wide_macro_check_fails,$(WIDE_CTS_DIR),$(WIDE_CTS_MAKE))
+
+# The routed block with its clock wires alone, trunk and leaves
+WIDE_CTS_CLOCK_PICTURE := $(WIDE_CTS_DIR)/layout/layout_clock.png
+
+wide-cts-picture-clock: wide-cts-netlist-check
+	$(WIDE_CTS_MAKE) final
+	PICTURE_DEF=$(WIDE_CTS_DIR)/final/$(TOP).def PICTURE_PNG=$(WIDE_CTS_CLOCK_PICTURE) PICTURE_WIDTH=800 PICTURE_CLOCK=1 \
+	    LAYOUT_MACROS='$(shell python3 scripts/design_macros.py $(WIDE_DESIGN))' QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(WIDE_CTS_DIR)/layout/picture_clock.log 2>&1 \
+	    || { tail -n 20 $(WIDE_CTS_DIR)/layout/picture_clock.log; exit 1; }
+	@test -s $(WIDE_CTS_CLOCK_PICTURE) || { echo "no picture written"; exit 1; }
 
 wide-cts-early: wide-cts-netlist-check
 	$(WIDE_CTS_MAKE) place
