@@ -807,10 +807,15 @@ and bins lie near release 3.0's figures. Rows T1 to T5 are the result.
      - Two causes with a fix each. The pin edge gets room for the bins,
        and the band under the notch edge gets a partial blockage or a
        lower density, judged at global route. The root is placed near the
-       pin from the congestion map, off the tightest gcells.
+       pin from the congestion map, off the tightest gcells. In the
+       closure both bounds were judged and not kept: the early RAM clocks
+       took the hold buffers out of the pin strip instead, and the bounds
+       left more edges over than none. Two edges stay over by one track
+       (missed, with its cause).
      - Run record wide_cts_closure, sections Global route (busiest gcells
-       and overflow after repair), Placement (busiest bins placed and
-       final) and Clock trees (the root's place).
+       and overflow after repair), Netlist, floorplan and placement
+       (busiest bins placed and final, the trials) and Clock trees (the
+       root's place).
    * - T2
      - The plan took new hold margins from release 3.1's stages against
        its final block. That block carries another tree and 7,209 Vt swaps

@@ -11,7 +11,7 @@ given in the Babbitt-DPD interface description and the arithmetic in the
 Babbitt-DPD specification. Every figure below is measured on the
 signed-off block of release 1.1 and names its run record in runs/, unless
 it names release 1.0 or stands in the sections on releases 1.2, 1.3, 2.0,
-3.0 and 3.1.
+3.0, 3.1 and 3.2.
 
 Release 1.1
 ===========
@@ -26,6 +26,65 @@ netlist, SPEF and SDC are new, from the ECO's database, and the scan
 chains are longer (section Clocks). A chip integrated with release 1.0's
 views swaps in release 1.1's files and needs no other change. Software
 tells the versions apart by the version field of ID.
+
+
+Release 3.2, clock tree for the wide floorplan
+==============================================
+
+Release 3.2 is release 3.1's block with its clock tree, placement and
+hold repair planned again for the wide floorplan. It is a drop-in for
+release 3.1. The RTL and the synthesized netlist are release 3.1's, the
+outline, macros, pins, power grid and spares are release 3.1's, and the
+hand-off LEF equals release 3.1's byte for byte. Every port behaves as on
+release 3.1 in every cycle, ID included (interface version 3,
+0xBD0300LL). The figures below come from its sign-off run and closure
+record (run record wide_cts_closure).
+
+======================== ========================= =========================
+Figure                   Release 3.1               Release 3.2
+======================== ========================= =========================
+hand-off LEF             release 3.0's             byte for byte release 3.1's
+clk insertion at SS      302.0 ps mean             269.9 ps mean
+clk insertion at FF      162.2 ps mean             145.2 ps mean
+clk register skew, SS    19.8 ps                   12.9 ps
+ring_clk at SS           131.2 ps mean             131.2 ps mean
+port skew at SS          8.0 ps                    7.6 ps
+power, TT workload       43.16 mW                  42.80 mW
+static drop              0.90% VDD, 0.91% VSS      0.75% VDD, 0.76% VSS
+worst drop at a RAM      5.4 mV, capture RAM       5.35 mV, capture RAM
+======================== ========================= =========================
+
+The clock arrives about 32 ps earlier at SS than in release 3.1, and its
+RAM pins arrive 56 to 92 ps ahead of the registers at SS. A chip that
+balances its clock to the block's insertion must take the new figure from
+the Liberty views. The RAMs' early clocks are inside the block and do not
+show at its ports.
+
+======================== =====================================================
+Item                     Change from release 3.1
+======================== =====================================================
+timing views             new SS and FF Liberty, netlist, SPEF and SDC
+netlist                  release 3.1's logic with a new clock tree (a root
+                         buffer beside the clk pin, the gates at their
+                         sinks), new repair and hold buffers (671 in place
+                         of 2,300) and the Vt of a new recovery
+scan chains              restitched along the new tree, same ports and
+                         lengths (four pairs of 1,060 and 1,061 and one
+                         of 554)
+clock insertion          269.9 ps at SS and 145.2 ps at FF, register mean
+LEF, macros, pins, ID    unchanged
+registers, ports         unchanged, every port event in the same cycle
+======================== =====================================================
+
+A chip's scan patterns must be generated again from release 3.2's
+netlist, since the restitched chains take the flops in a new order. The
+RAM powers, the supply current map and the macro list are release 3.1's.
+
+``make handoff`` builds release 3.2's views under
+``build/wide_cts/handoff/`` from its final database, one corner a
+session, with the same files and checks as release 3.1's. Its LEF
+comparison with release 3.1's covers the outline, the pins and the
+obstructions, and must fail on a copy with one pin moved.
 
 
 Release 3.1, wide capture buffer

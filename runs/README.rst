@@ -523,6 +523,32 @@ stage gives no such figure.
        open, lock compared; own checks on the seven blocks; six releases'
        digests equal; hand-off views of 3.1 built, LEF equal to 3.0's; DRC
        draws seed 2 and 3 pass; 201 minutes
+   * - wide_cts_closure
+     - 5d78051
+     - release 3.2, trials to global route and final
+     - +10.2
+     - 0
+     - +9.0
+     - 1 to 5 edges by 1 track (trial)
+     - 0
+     - 12,171 to 12,185
+     - density bounds in the pin strip and under the notch edge cost up to
+       578 hold buffers and left 2 to 5 edges, not kept; the free
+       branch's BUFx12 took the skew from 25.6 to 12.9 ps; first full run
+       SIGNOFF PASS (28), margin gaps -7.31 / -4.83 ps, drift -4.95 ps
+   * - wide_cts_closure
+     - fdc8381
+     - release 3.2, sign-off
+     - +7.9
+     - 0
+     - +9.0
+     - 2 edges by 1 track (within the reserve)
+     - 0
+     - 12,185
+     - run of record, both hold margins 8 ps: SIGNOFF PASS (28) with
+       --record; clk 269.9 ps at SS, skew 12.9 ps, six levels; RAM pins
+       56 to 92 ps early, 7 RAM-input hold buffers; 671 hold buffers;
+       busiest final bin 87.7%; 42.80 mW, 151.1 uW
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the

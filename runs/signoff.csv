@@ -97,3 +97,17 @@ babbitt_dpd_wide,setup_slack_ns,0.00993
 babbitt_dpd_wide,synth_cells,44167
 babbitt_dpd_wide,timed_endpoints,37101
 babbitt_dpd_wide,wire_length_um,257262
+babbitt_dpd_wide_cts,bench_update_cycles,32587
+babbitt_dpd_wide_cts,cell_area_um2,7555.18
+babbitt_dpd_wide_cts,core_area_um2,24213.1
+babbitt_dpd_wide_cts,die_area_um2,24927.7
+babbitt_dpd_wide_cts,excepted_endpoints,2466
+babbitt_dpd_wide_cts,exceptions,16
+babbitt_dpd_wide_cts,hold_slack_ns,0.008957
+babbitt_dpd_wide_cts,max_delays_ns,1
+babbitt_dpd_wide_cts,period_ns,1
+babbitt_dpd_wide_cts,power_mw,42.7965
+babbitt_dpd_wide_cts,setup_slack_ns,0.007942
+babbitt_dpd_wide_cts,synth_cells,44167
+babbitt_dpd_wide_cts,timed_endpoints,37101
+babbitt_dpd_wide_cts,wire_length_um,252799
