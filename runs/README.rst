@@ -549,6 +549,16 @@ stage gives no such figure.
        --record; clk 269.9 ps at SS, skew 12.9 ps, six levels; RAM pins
        56 to 92 ps early, 7 RAM-input hold buffers; 671 hold buffers;
        busiest final bin 87.7%; 42.80 mW, 151.1 uW
+   * - ci_wide_cts
+     - fdc8381
+     - CI, release 3.2 in the layout lane, an early check on every level
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 32 of 32 steps in 16.8 minutes, lanes within half a minute
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
