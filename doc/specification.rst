@@ -2369,8 +2369,14 @@ wide-cts-layout-reports``) gives each gate's driver level, its input wire
 and its distance to the centre of its sinks, at SS and FF.
 
 The leaf clustering is derived again from the sink density of this
-placement, as release 3.0 derived its own. The register skew must stay
-within the builder's bound of 25 ps.
+placement, as release 3.0 derived its own. The placement is release 3.1's
+cell for cell, with 9,076 clock pins over 12,681 um2 of free rows, or
+0.72 a square micron. A cluster of 36 sinks then covers about 50 um2,
+some 7 um across and well inside the 60 um span, and a BUFx16f drives it
+within the 50 ps slew aim (43.6 ps at the worst register, on the builder's
+estimate). Release 3.0's clusters of up to 36 sinks over 60 um, driven by
+BUFx16f, therefore stay. The register skew must stay within the builder's
+bound of 25 ps.
 
 RAM clock arrival
 -----------------

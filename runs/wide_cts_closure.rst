@@ -76,8 +76,11 @@ quarter of every layer that the global route keeps for the detailed
 router, which finished with no violations. The edges left over stand in
 the gcell columns at x = 90.6 to 91.2 um and 96.3 to 96.9 um just under
 the notch edge, where the horizontal capacity is 10 to 20 tracks against
-22 to 26 beside them: the M5 and M7 strap pairs and their via stacks take
-the rest. Across those columns run the capture bus, from its pins on the
+22 to 26 beside them. These are columns of the M5 strap pairs (at x =
+91.0, 96.4 and 101.8 um, on the 5.4 um pitch), whose via stacks down to
+the M2 rails take the rest. Of the edges left over in the trials, most
+stood in these columns and the others at the notch's inner corner itself
+(x = 87.2 to 88.4 um). Across those columns run the capture bus, from its pins on the
 notch edge west to the capture registers at the RAM's pin edge, lane 2's
 local nets at the inner corner and the trunk from the root east to the
 lanes and the basis generator. Four attempts did not remove them:
@@ -105,8 +108,10 @@ Root, branch and the port's wire are kept, so the tree builder builds the
 trunk from the root to the ten gates and the branch, and the leaves
 behind them. Release 3.1's leaf clustering stays (36 sinks, 60 um,
 BUFx16f): this placement is release 3.1's, with 9,076 clock pins over
-12,681 um2 of free rows, and a tighter cluster (24 sinks, record
-clock_tree_scan_order) had cost hold buffers before.
+12,681 um2 of free rows (0.72 a square micron), so a cluster of 36 covers
+about 50 um2, and its BUFx16f meets the 50 ps slew aim (43.6 ps at the
+worst register on the builder's estimate). A tighter cluster (24 sinks,
+record clock_tree_scan_order) had cost hold buffers before.
 
 The builder balanced the free branch against the gates on its estimate,
 but on the routed block the free registers arrived 7 to 10 ps ahead
@@ -159,7 +164,10 @@ Each gate, from the clock report at SS (driver level 1 is the root)::
     u_capture.u_ram.u_cg_ram                 1  trim buffer      2     0.6 um      3.1 um      117.7    204.8
     u_solve.u_workspace.u_cg_ram             1  trunk buffer     2    18.7 um      3.4 um      127.2    214.0
 
-Every gate's driver drives no register: the gates hang on the trunk alone.
+The input wire is the distance from the driver to the gate, Manhattan;
+the root's own net, which feeds six of the gates and the branch, is
+263.7 um of routed wire. Every gate's driver drives no register: the gates
+hang on the trunk alone.
 The pairing stage's gate is fed from a trunk buffer 0.5 um away, where
 release 3.1 fed it from a register leaf 43 um away, and its registers now
 arrive at 271 to 273 ps, no longer the latest. The converter's and the
