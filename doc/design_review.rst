@@ -843,7 +843,9 @@ and bins lie near release 3.0's figures. Rows T1 to T5 are the result.
        reported.
      - ``make wide-cts-layout-reports``, the clock report at SS and FF
        with each gate's driver, input wire and distance. Run record
-       wide_cts_closure, section Clock trees (levels and insertion at SS).
+       wide_cts_closure, section Clock trees (levels and insertion at SS),
+       which also finds that release 3.1's gate drivers drove no
+       register: that gate was late for its level and wire.
    * - T4
      - The plan gave CI release 3.2's layout steps and release 3.1's lock,
        design, bench and early check, so coverage and mutants, which the

@@ -2328,9 +2328,10 @@ tree from the pin needs.
 
 The latest sinks are the capture pairing stage's registers beside the
 RAM's pins. Their clock gate stands among them at (71.9, 59.0) um, but
-the builder took the gate into a register leaf cluster and fed it from a
-register leaf at (105.5, 68.4) um, 43 um away. That wire lies on the path
-to the latest sinks. The RAM pins arrived nearly on time, which cost the
+the builder fed it from a trunk leaf buffer at (105.5, 68.4) um, 43 um
+away and three buffers down from the root. That wire lies on the path to
+the latest sinks. The clock report of release 3.2 shows that this buffer,
+like the other drivers of release 3.1's gates, drove no register. The RAM pins arrived nearly on time, which cost the
 RAM inputs 177 hold buffers (section RAM clock arrival below), and the
 deeper tree adds skew between the lanes' registers and the basis
 generator's.

@@ -147,8 +147,10 @@ six levels at most (five buffers and a gate on the deepest branches;
 at FF, within the builder's 25 ps. The root's output arrives at 53.8 ps
 at SS, where release 3.1's root, 38.5 um from the pin, gave 58.7 ps. The
 longest way from the root, cell to cell, is 244.5 um to a spare flop in
-the northwest (``spare_2_5_sdfh_0``); release 3.1's latest path ran
-150.9 um from its root.
+the northwest (``spare_2_5_sdfh_0``). The same report on release 3.1's
+final block gives 237.8 um from its root at (105.2, 48.7) um to the
+workspace RAM's clock pin, so the longest way grew by 6.7 um while the
+levels and the insertion fell.
 
 Each gate, from the clock report at SS (driver level 1 is the root)::
 
@@ -167,12 +169,27 @@ Each gate, from the clock report at SS (driver level 1 is the root)::
 The input wire is the distance from the driver to the gate, Manhattan;
 the root's own net, which feeds six of the gates and the branch, is
 263.7 um of routed wire. Every gate's driver drives no register: the gates
-hang on the trunk alone.
-The pairing stage's gate is fed from a trunk buffer 0.5 um away, where
-release 3.1 fed it from a register leaf 43 um away, and its registers now
-arrive at 271 to 273 ps, no longer the latest. The converter's and the
-pairing stage's small branches take two trunk buffers that the builder
-added to balance them.
+hang on the trunk alone. The converter's and the pairing stage's small
+branches take two trunk buffers that the builder added to balance them.
+
+The same report on release 3.1's final block (``flow/clock_report.tcl``
+run on its database, SS) puts every register gate at level 2 or 3 and the
+RAM gates at level 4, behind the root at the sinks' centre::
+
+    gate                                 driver              level  input    at gate   sinks
+    u_basis.u_cg_basis                   clkbuf_leaf_2_clk     2    24.6 um    97.7    296.1 to 303.6
+    u_lane_1.u_lane.u_cg_lane            clkbuf_leaf_0_clk     2    49.8 um   115.7    300.1 to 307.6
+    u_solve.u_cg                         clkbuf_leaf_0_clk     2    77.5 um   120.3    298.0 to 304.9
+    u_capture.u_cg_pair                  clkbuf_leaf_3_clk     3    43.0 um   175.0    309.2 to 311.0
+    no gate: 1,103 sinks at 291.2 to 304.7 ps
+
+Its drivers, too, drove no register: the builder's leaf buffers on the
+root's net there took the gates alone. So release 3.1's pairing gate was
+not clustered with registers, as the review supposed (row T3); it was
+late because it stood three buffers down the trunk at the end of a 43 um
+wire. In release 3.2 the gates of the big branches hang on the root
+itself, and the pairing gate is fed from a trunk buffer 0.5 um away, its
+registers now at 271 to 273 ps and no longer the latest.
 
 RAM clocks
 ----------
