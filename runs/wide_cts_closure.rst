@@ -64,9 +64,9 @@ Global route
 M2 to M7 use and the busiest gcells::
 
     M2 17.26%  M3 23.91%  M4 31.28%  M5 12.79%  M6 21.97%  M7 12.60%   total 20.10%
-    [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (95.8, 70.7) (98.0, 73.0) um: 97% of what detailed routing can fill
-    after repair: [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+    first routes: 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks
+    Tightest area (95.8, 70.7) (98.0, 73.0) um: 97% of what detailed routing can fill
+    after repair, incremental: 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks
     total wirelength 348,834 um
 
 Release 3.1 used 20.18% with one edge left over after repair. MISSED: no
