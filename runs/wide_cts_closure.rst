@@ -106,7 +106,10 @@ route found tightest with the root under the pin, and hangs the 1,103
 ungated registers on one branch buffer at their centre, (31.6, 61.7) um.
 Root, branch and the port's wire are kept, so the tree builder builds the
 trunk from the root to the ten gates and the branch, and the leaves
-behind them. Release 3.1's leaf clustering stays (36 sinks, 60 um,
+behind them. The root is itself the trunk's first branch point: it drives
+six gates, the branch buffer, the capture RAM's trim buffer and the two
+trunk buffers of the small branches directly, over 263.7 um of routed
+wire. Release 3.1's leaf clustering stays (36 sinks, 60 um,
 BUFx16f): this placement is release 3.1's, with 9,076 clock pins over
 12,681 um2 of free rows (0.72 a square micron), so a cluster of 36 covers
 about 50 um2, and its BUFx16f meets the 50 ps slew aim (43.6 ps at the
