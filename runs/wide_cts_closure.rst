@@ -342,6 +342,15 @@ on ten cores)::
         wire_length_um=2.528e+05 power_mw=42.796 period_ns=1 setup_slack_ns=0.007942 hold_slack_ns=0.008957
 
 The record check wrote the level's first row to runs/signoff.csv. The
+final DEF of the run of record is bff6e96f... and its GDS 7c6967bc....
+Two more DRC draws on that GDS, each in a folder of its own, passed::
+
+    signoff run signoff/babbitt_dpd_wide_cts.toml -D build=build/wide_cts -D sources=build/wide --only drc --seed 2 -j 3 --out build/signoff/wide_cts_drc_seed2
+    PASS  drc          3 of 3 items passed, 1045 s
+    signoff run signoff/babbitt_dpd_wide_cts.toml -D build=build/wide_cts -D sources=build/wide --only drc --seed 3 -j 3 --out build/signoff/wide_cts_drc_seed3
+    PASS  drc          3 of 3 items passed, 1023 s
+
+Each draw ran the deck on 54 of the die's 270 windows. The
 first full run, at 5d78051 with the global route's margin at 7 ps, passed
 the same 28 checks (setup +10.2 ps, hold +9.0 ps, 42.80 mW).
 
