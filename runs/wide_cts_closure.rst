@@ -217,8 +217,10 @@ On the final block (the clock report, flow's extraction)::
 
 The coefficient RAM keeps more lead than it needs, because no trunk
 buffer could take back part of it: the gate hangs on the root's net over
-140.6 um, and every trim buffer at the gate cost more than the 12 ps of
-lead to spare. Its write side keeps 312 ps of setup at SS. The read side
+140.6 um, and every trim buffer at the gate cost more than the 12.3 ps of
+lead to spare at FF. A scratch build with BUFx8, BUFx12f and BUFx16f
+added to the trim buffers chose none either, and gave the same tree. Its
+write side keeps 312 ps of setup at SS. The read side
 of the coefficient RAM is its path to the coefficient port, timed against
 the port's 450 ps budget. Seven hold buffers stand at RAM inputs, against
 177 in release 3.1 and 22 in release 3.0 (aim: at most 40).
@@ -460,8 +462,10 @@ What failed or went unchecked
 - The density bounds that the plan named for the pin strip and under the
   notch edge were tried and not kept (tables above); the bins beside the
   pin edge meet their aim without them.
-- The coefficient RAM's pin arrives 92 ps early at SS, more than its hold
-  needs.
+- The coefficient RAM's pin arrives 92 ps early at SS, 45.5 ps at FF
+  against a need of 29.3 ps, since no buffer at its gate takes back less
+  than the 12.3 ps to spare; stronger trim buffers were tried in a scratch
+  build and none fitted.
 - The trials of placement bounds and branch buffers ran on scratch build
   folders and are not rebuilt by make.
 - The free branch's buffer was chosen from routed trials on this
