@@ -559,6 +559,22 @@ stage gives no such figure.
      - -
      - -
      - 32 of 32 steps in 16.8 minutes, lanes within half a minute
+   * - release_3_2
+     - bb5db5d
+     - all eight levels, sign-off
+     - +7.9
+     - 0
+     - +9.0
+     - 2 edges by 1 track (within the reserve)
+     - 0
+     - 12,185
+     - release: SIGNOFF PASS on babbitt_dpd (29), babbitt_dpd_eco1 (30),
+       babbitt_dpd_1229mhz (29), babbitt_dpd_lp (29), babbitt_dpd_eco2
+       (30), babbitt_dpd_compact (29), babbitt_dpd_wide (29) and
+       babbitt_dpd_wide_cts (29), nothing open, lock compared; own checks
+       on the eight blocks; seven releases' digests equal; hand-off views
+       of 3.2 built, LEF equal to 3.1's; DRC draws seed 2 and 3 pass; 188
+       minutes
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
