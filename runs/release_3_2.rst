@@ -120,10 +120,22 @@ sign-off does. The notch and SDC checks of the views failed on their bad copies 
 (no OVERLAP polygon and an obstruction in the notch; a 10% faster clock
 changes the slack).
 
-Not run
--------
+CI, and what this run did not make
+----------------------------------
 
-The project's own CI record (ci_wide_cts) is of fdc8381; bb5db5d adds
-only records and documents, which no CI step reads. The IDLE power, the
-clock figures, the hold buffer census and the density figures come from
-the working build, whose final DEF and GDS are the release's.
+CI record ci_wide_cts is of fdc8381; bb5db5d adds only records and
+documents, which no CI step reads. After this record was written, CI ran
+once more through ``.ci/run`` on a clean clone of fe1a859 (this record's
+commit) beside the lock folder, with an empty HOME and the machine
+otherwise idle::
+
+    ci: 32 passed, 0 failed
+    rc 0 elapsed 1195 s (19.9 minutes); layout lane ended 00:07:27, checks lane 00:07:07
+
+It took three minutes longer than the 1008 s of ci_wide_cts, spread over
+both lanes; the cause was not looked into. No step failed or was
+skipped.
+
+The release run did not make the IDLE power, the clock figures, the hold
+buffer census or the density figures. They come from the working build,
+whose final DEF and GDS are the release's.
