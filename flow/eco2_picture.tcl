@@ -1,4 +1,5 @@
-# Picture of ECO 2's corner of the block: the spares in use and the nets
+# Picture of an ECO's corner of the block (ECO 2's, and ECO 3's with
+# LAYOUT_MACROS set): the spares in use and the nets
 # that the ECO routed, drawn by OpenROAD from the final DEF. The selection
 # commands work only in the GUI, so it runs with -gui on an offscreen
 # display.
@@ -8,7 +9,12 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
+# RAM masters of the block: release 1.2's, or those that LAYOUT_MACROS names
+set picture_macros {fakeram_256x64 fakeram_256x128 fakeram7_128x64}
+if {[info exists ::env(LAYOUT_MACROS)]} {
+    set picture_macros $::env(LAYOUT_MACROS)
+}
+foreach macro $picture_macros {
     read_lef $platform_dir/lef/$macro.lef
 }
 read_def $::env(PICTURE_DEF)

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Metal-only ECO plan: the mapped ECO logic put onto release 1.2's spare cells, with its nets and the chains."""
+"""Metal-only ECO plan: the mapped ECO logic put onto a released block's spare cells, with its nets and the chains.
+
+Written for ECO 2 on release 1.2 and used again for ECO 3 on release 3.2
+(--name eco3), whose new nets take the ECO's name as their prefix.
+"""
 
 import argparse
 import json
@@ -23,6 +27,32 @@ CLOCK_LEAF = "clknet_leaf_%d_%s"
 # A new cell's connections may reach this far (um, Manhattan) before the
 # plan gives up on it; the record lists the distances it keeps.
 REACH = 150.0
+# Prefix of the new nets, which --name sets
+NET_PREFIX = ["eco2"]
+# Registers held at a value in one half of the patterns (bindings file:
+# focus REGISTER VALUE), the same half for all, so that a change that only
+# a rare state of several registers shows is seen by the simulation. The
+# other half stays random. With no focus every pattern is random.
+FOCUS = {}
+# Mapped cells that take their spares first, in this order (bindings file:
+# priority CELL ...), such as the last gates before the registers on late
+# paths. The others follow, the scarcest master first.
+PRIORITY = []
+# Released input pins that leave their net for an output of the mapped
+# logic (bindings file: move PORT INSTANCE/PIN ...), such as the loads of a
+# slow net that a spare buffer takes over. The simulation of the patched
+# layout shows that each still sees the same function.
+MOVES = []
+
+
+def focused(key, value):
+    parts = key.split(":")
+    if not FOCUS or parts[0] != "reg" or parts[1] not in FOCUS or parts[2] not in ("Q", "QN"):
+        return value
+    import random
+    half = random.Random("focus").getrandbits(WIDTH)
+    held = FOCUS[parts[1]] ^ (parts[2] == "QN")
+    return (value & ~half & MASK) | (half if held else 0)
 
 
 class SpareLogic(Logic):
@@ -37,12 +67,12 @@ class SpareLogic(Logic):
     def leaf_value(self, key):
         if key.startswith("tie:"):
             return MASK if key.startswith("tie:TIEHI") else 0
-        return super().leaf_value(key)
+        return focused(key, super().leaf_value(key))
 
 
 def leaf(key):
     import random
-    return random.Random(key).getrandbits(WIDTH)
+    return focused(key, random.Random(key).getrandbits(WIDTH))
 
 
 # Binding file
@@ -62,6 +92,18 @@ def read_bindings(path):
             if len(words) != 3 or not words[2].isdigit():
                 raise PlanError("%s:%d: delay INPUT BUFFERS" % (path, number))
             delays.append((words[1], int(words[2])))
+        elif words[0] == "move":
+            if len(words) < 3 or any("/" not in word for word in words[2:]):
+                raise PlanError("%s:%d: move PORT INSTANCE/PIN ..." % (path, number))
+            MOVES.extend((words[1],) + tuple(word.rsplit("/", 1)) for word in words[2:])
+        elif words[0] == "priority":
+            if len(words) < 2:
+                raise PlanError("%s:%d: priority CELL ..." % (path, number))
+            PRIORITY.extend(words[1:])
+        elif words[0] == "focus":
+            if len(words) != 3 or words[2] not in ("0", "1"):
+                raise PlanError("%s:%d: focus REGISTER 0|1" % (path, number))
+            FOCUS[words[1]] = int(words[2])
         elif words[0] == "endpoint":
             if len(words) != 3:
                 raise PlanError("%s:%d: endpoint PORT REGISTER" % (path, number))
@@ -132,6 +174,8 @@ class Plan:
         directions, sizes = read_lef_pins(arguments.lef)
         functions = read_functions(arguments.liberty)
         macros = set(arguments.macro)
+        # The bindings come first, since their focus sets the patterns
+        self.roles, self.flop_specs, self.endpoint_specs, self.delays = read_bindings(arguments.bindings)
         self.layout_netlist = Netlist(arguments.layout, directions)
         self.layout = SpareLogic(self.layout_netlist, functions, macros)
         self.released = SpareLogic(Netlist(arguments.released, directions), functions, macros)
@@ -139,7 +183,6 @@ class Plan:
         self.mapped = Netlist(arguments.mapped, directions)
         self.functions = functions
         self.macros = macros
-        self.roles, self.flop_specs, self.endpoint_specs, self.delays = read_bindings(arguments.bindings)
         self.add_delays()
         self.places, self.port_places = read_def_places(arguments.def_file, sizes)
         access = json.loads(Path(arguments.access).read_text())
@@ -186,7 +229,7 @@ class Plan:
                 changed.append((key, "differs"))
         gone = sorted(set(old) - set(new))
         if gone:
-            raise PlanError("endpoints of release 1.2 missing from the patched netlist, such as %s" % gone[0])
+            raise PlanError("endpoints of the release missing from the patched netlist, such as %s" % gone[0])
         declared = {"reg:%s:D" % flop["register"] for flop in self.flop_specs}
         declared |= {"reg:%s:D" % register for _, register in self.endpoint_specs}
         found = {key for key, _ in changed}
@@ -362,7 +405,11 @@ class Plan:
                 counts[self.mapped.cell(instance)] += 1
             for instance in cells:
                 self.used.pop(instance, None)
-            order = sorted(cells, key=lambda name: (len(spares[self.mapped.cell(name)]), name))
+            unknown = [name for name in PRIORITY if name not in cells]
+            if unknown:
+                raise PlanError("priority names %s, which the mapped logic lacks" % unknown[0])
+            order = PRIORITY + sorted((name for name in cells if name not in PRIORITY),
+                                      key=lambda name: (len(spares[self.mapped.cell(name)]), name))
             for instance in order:
                 if instance not in position:
                     raise PlanError("mapped cell %s has no connection to place it by" % instance)
@@ -394,6 +441,9 @@ class Plan:
         endpoint = dict(self.endpoint_specs).get(net)
         if endpoint is not None:
             points.append(self.places[self.registers[endpoint]])
+        for port, instance, _ in MOVES:
+            if port == net and instance in self.places:
+                points.append(self.places[instance])
         for other, (_, pins) in self.mapped.instances.items():
             if other != exclude and other in position and net in pins.values():
                 points.append(position[other])
@@ -416,13 +466,17 @@ class Plan:
         mapped_ports = self.mapped.ports
         for flop in self.flop_specs:
             spare = self.used[flop["name"]]
-            net_of[flop["name"] + "_qn"] = "eco2_%s_qn" % flop["name"]
-            net_of[flop["name"] + "_d"] = "eco2_%s_d" % flop["name"]
+            net_of[flop["name"] + "_qn"] = "%s_%s_qn" % (NET_PREFIX[0], flop["name"])
+            net_of[flop["name"] + "_d"] = "%s_%s_d" % (NET_PREFIX[0], flop["name"])
         for port, register in self.endpoint_specs:
-            net_of[port] = "eco2_%s" % port
+            net_of[port] = "%s_%s" % (NET_PREFIX[0], port)
+        for port, _, _ in MOVES:
+            if port not in mapped_ports or mapped_ports[port] != "output":
+                raise PlanError("move names %s, which is no output of the mapped logic" % port)
+            net_of[port] = "%s_%s" % (NET_PREFIX[0], port)
         for net in sorted(set(n for _, pins in self.mapped.instances.values() for n in pins.values())):
             if net not in net_of and net not in self.bound and net not in mapped_ports:
-                net_of[net] = "eco2_n%d" % len(net_of)
+                net_of[net] = "%s_n%d" % (NET_PREFIX[0], len(net_of))
         self.new_nets = sorted(set(net_of.values()))
 
         # Gates
@@ -446,6 +500,19 @@ class Plan:
             old = self.layout_netlist.instances[instance][1]["D"]
             self.disconnections.append((instance, "D", old))
             self.connections.append((instance, "D", net_of[port]))
+
+        # Released loads that move to a new net
+        for port, instance, pin in MOVES:
+            pins = self.layout_netlist.instances.get(instance, (None, {}))[1]
+            old = pins.get(pin)
+            if old is None or self.layout_netlist.driver.get(old) == (instance, pin):
+                raise PlanError("move names %s/%s, which is no input pin of the layout" % (instance, pin))
+            if self.high(old):
+                raise PlanError("the net %s that %s/%s leaves has wires above M5" % (old, instance, pin))
+            self.disconnections.append((instance, pin, old))
+            self.connections.append((instance, pin, net_of[port]))
+            # The net left behind loses most of its pins and is routed whole
+            self.freed.add(old)
 
         # Flops: data, clock, scan
         self.moved_clocks = []
@@ -572,7 +639,7 @@ class Plan:
     # Output
 
     def write(self, handle):
-        handle.write("# ECO 2 plan, written by scripts/eco2_plan.py\n")
+        handle.write("# ECO %s plan, written by scripts/eco2_plan.py\n" % NET_PREFIX[0][3:])
         handle.write("set eco2_used {\n%s}\n" % "".join("    %s\n" % tcl_word(s) for s in sorted(set(self.used.values()))))
         handle.write("set eco2_new_nets {\n%s}\n" % "".join("    %s\n" % tcl_word(n) for n in self.new_nets))
         handle.write("set eco2_disconnect {\n%s}\n" % "".join(
@@ -584,7 +651,7 @@ class Plan:
             "    {%s %s %s}\n" % (tcl_word(s), tcl_word(a), tcl_word(b)) for s, a, b in self.moved_clocks))
 
     def summary(self):
-        lines = ["eco2 plan: %d endpoints changed, %d spares used, %d new nets, %d endpoints checked by simulation"
+        lines = [NET_PREFIX[0] + " plan: %d endpoints changed, %d spares used, %d new nets, %d endpoints checked by simulation"
                  % (len(self.changed), len(self.used), len(self.new_nets), self.checked)]
         lines.append("")
         lines.append("Changed endpoints")
@@ -634,10 +701,10 @@ class Plan:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--released", required=True, help="synthesized netlist of release 1.2")
+    parser.add_argument("--released", required=True, help="synthesized netlist of the release")
     parser.add_argument("--resynthesized", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--layout", required=True, help="netlist of release 1.2's final block")
-    parser.add_argument("--def", dest="def_file", required=True, help="release 1.2's final DEF")
+    parser.add_argument("--layout", required=True, help="netlist of the release's final block")
+    parser.add_argument("--def", dest="def_file", required=True, help="the release's final DEF")
     parser.add_argument("--access", required=True, help="wiring over the spares' pins, from eco2_def.py access")
     parser.add_argument("--mapped", required=True, help="the ECO logic mapped onto the spare masters")
     parser.add_argument("--bindings", required=True)
@@ -646,7 +713,9 @@ def main():
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--name", default="eco2", help="the ECO's name, the prefix of its new nets (eco2)")
     arguments = parser.parse_args()
+    NET_PREFIX[0] = arguments.name
     try:
         plan = Plan(arguments)
         plan.changed_endpoints()
@@ -657,7 +726,7 @@ def main():
         plan.verify(directions)
         summary = plan.summary()
     except (NetlistError, PlanError, OSError, KeyError) as error:
-        print("eco2 plan: FAIL, %s" % error)
+        print("%s plan: FAIL, %s" % (arguments.name, error))
         return 1
     with open(arguments.plan, "w") as handle:
         plan.write(handle)
