@@ -87,6 +87,7 @@ export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/wide.mk
 -include flow/wide_compare.mk
 -include flow/wide_cts.mk
+-include flow/eco3.mk
 -include flow/lint_levels.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
@@ -174,24 +175,33 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 # on their synthesized netlists (release 3.0's is release 1.3's). The
 # checks lane, in $(CI_DIR)/checks, runs the unit benches, the lock, design
 # and bench checks of releases 1.0 to 1.3 and the early checks of releases
-# 1.0, 1.1 and 2.0 on their synthesized netlists. Each lane logs to build/ci
-# and counts its steps, and .ci/run calls make ci.
+# 1.0, 1.1 and 2.0 on their synthesized netlists. The third lane, in
+# $(CI_DIR)/eco3, takes release 3.3's sources with their check, the lock,
+# design and bench checks of its RTL, the model check and the bench cases of
+# the pivot range with their failing runs on release 3.2, and its early
+# check on its synthesized netlist. Each lane logs to build/ci and counts
+# its steps, and .ci/run calls make ci.
 CI_FIRST_STEPS := lint-levels lint-levels-fails model-test cases-check
 CI_LAYOUT_STEPS := wide-cts-place wide-cts-function wide-cts-netlist-check-fails wide-cts-floorplan-check \
     wide-cts-floorplan-check-fails wide-cts-macro-check-fails wide-sources-check-fails wide-cts-equiv wide-cts-early \
     lock-wide early-wide-synth function-compact early-compact-synth early-eco2 early-lp-synth
 CI_CHECK_STEPS := unit-test eco-unit-test lp-unit-test eco2-unit-test wide-unit-test function function-eco1 \
     function-1229mhz function-lp function-eco2 early-synth early-eco1 early-1229mhz
+CI_ECO3_STEPS := eco3-sources-check eco3-sources-check-fails eco3-unit-test eco3-model-check eco3-model-check-fails eco3-cases-check \
+    eco3-pivot-bench eco3-pivot-bench-fails function-eco3 early-eco3
 CI_DIR := $(BUILD)/ci
 CI_CHECKS_BUILD := $(CI_DIR)/checks
-# Each lane's sign-off runs take six cores of the machine
+CI_ECO3_BUILD := $(CI_DIR)/eco3
+# The first two lanes' sign-off runs take six cores of the machine each,
+# and the third lane's three
 CI_SIGNOFF_CORES := 6
+CI_ECO3_SIGNOFF_CORES := 3
 
 define ci_lane
 	passed=0; failed=0; \
 	for step in $(1); do \
 	    echo "== $$step $$(date -u +%T)"; \
-	    if $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_SIGNOFF_CORES) $(3) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	    if $(MAKE) --no-print-directory SIGNOFF_CORES=$(or $(4),$(CI_SIGNOFF_CORES)) $(3) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed $$failed" > $(CI_DIR)/$(2).count
 endef
@@ -201,42 +211,43 @@ ci:
 	@$(call ci_lane,$(CI_FIRST_STEPS),first)
 	@( $(call ci_lane,$(CI_LAYOUT_STEPS),layout) ) > $(CI_DIR)/layout.log 2>&1 & \
 	( $(call ci_lane,$(CI_CHECK_STEPS),checks,BUILD=$(CI_CHECKS_BUILD)) ) > $(CI_DIR)/checks.log 2>&1 & \
+	( $(call ci_lane,$(CI_ECO3_STEPS),eco3,BUILD=$(CI_ECO3_BUILD),$(CI_ECO3_SIGNOFF_CORES)) ) > $(CI_DIR)/eco3.log 2>&1 & \
 	wait
-	@for lane in layout checks; do echo "==== lane $$lane"; cat $(CI_DIR)/$$lane.log; done
+	@for lane in layout checks eco3; do echo "==== lane $$lane"; cat $(CI_DIR)/$$lane.log; done
 	@passed=0; failed=0; \
-	for lane in first layout checks; do \
+	for lane in first layout checks eco3; do \
 	    test -s $(CI_DIR)/$$lane.count || { echo "ci: lane $$lane gave no count"; exit 1; }; \
 	    read lane_passed lane_failed < $(CI_DIR)/$$lane.count; \
 	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
-	grep -h '^== .* FAILED$$' $(CI_DIR)/layout.log $(CI_DIR)/checks.log || true; \
+	grep -h '^== .* FAILED$$' $(CI_DIR)/layout.log $(CI_DIR)/checks.log $(CI_DIR)/eco3.log || true; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Releases 1.0, 1.1, 2.0, 1.2, 1.3, 3.0 and 3.1 as recorded
+# Releases 1.0, 1.1, 2.0, 1.2, 1.3, 3.0, 3.1 and 3.2 as recorded
 #
 # Each rebuilds from its own scripts with the same final DEF and GDS,
 # byte for byte. The second target checks a copy whose ECO DEF has one
 # cell moved by a database unit, and passes only if the check fails.
 
 RELEASE_DIGESTS := eco/release_1_0.sha256 eco/release_1_1.sha256 eco/release_2_0.sha256 eco/release_1_2.sha256 \
-    eco/release_1_3.sha256 eco/release_3_0.sha256 eco/release_3_1.sha256
+    eco/release_1_3.sha256 eco/release_3_0.sha256 eco/release_3_1.sha256 eco/release_3_2.sha256
 release_digests_check = (cd $(1) && sha256sum --check --strict $(addprefix $(CURDIR)/,$(RELEASE_DIGESTS))) \
     || { echo "releases: the final DEF or GDS in $(1) differs from the recorded release"; exit 1; }
 
 .PHONY: release-digests release-digests-fails
 
 release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final \
-    compact-final wide-final
+    compact-final wide-final wide-cts-final
 	$(call release_digests_check,$(BUILD))
 
 release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final \
-    compact-final wide-final
+    compact-final wide-final wide-cts-final
 	rm -rf $(BUILD)/release_digests_fails
 	mkdir -p $(BUILD)/release_digests_fails/final $(BUILD)/release_digests_fails/eco1/final \
 	    $(BUILD)/release_digests_fails/grade_1229mhz/final $(BUILD)/release_digests_fails/lp/final \
 	    $(BUILD)/release_digests_fails/eco2/final $(BUILD)/release_digests_fails/compact/final \
-	    $(BUILD)/release_digests_fails/wide/final
+	    $(BUILD)/release_digests_fails/wide/final $(BUILD)/release_digests_fails/wide_cts/final
 	cp $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(BUILD)/release_digests_fails/final/
 	cp $(ECO_FINAL_GDS) $(BUILD)/release_digests_fails/eco1/final/
 	cp $(GRADE_DIR)/final/$(TOP).def $(GRADE_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/grade_1229mhz/final/
@@ -244,26 +255,31 @@ release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) 
 	cp $(ECO2_FINAL_DEF) $(ECO2_FINAL_GDS) $(BUILD)/release_digests_fails/eco2/final/
 	cp $(COMPACT_DIR)/final/$(TOP).def $(COMPACT_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/compact/final/
 	cp $(WIDE_DIR)/final/$(TOP).def $(WIDE_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/wide/final/
+	cp $(WIDE_CTS_DIR)/final/$(TOP).def $(WIDE_CTS_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/wide_cts/final/
 	python3 tests/cases/checks/def_nudge.py $(ECO_FINAL_DEF) $(BUILD)/release_digests_fails/eco1/final/$(TOP).def
 	( $(call release_digests_check,$(BUILD)/release_digests_fails) ) > $(BUILD)/release_digests_fails/check.log 2>&1; \
 	    status=$$?; cat $(BUILD)/release_digests_fails/check.log; \
 	    test $$status -ne 0 && grep -q 'eco1/final/$(TOP).def: FAILED' $(BUILD)/release_digests_fails/check.log
 
 # Sign-off: release 1.0's layout to GDS, ECO 1 on it, the 1228.8 MHz grade,
-# release 1.2 and ECO 2 on it, releases 3.0, 3.1 and 3.2, the sign-off
-# command on all eight levels, then the project's own checks on the eight
+# release 1.2 and ECO 2 on it, releases 3.0, 3.1 and 3.2, ECO 3 on release
+# 3.2, the sign-off command on all nine levels, then the project's own
+# checks on the nine
 # blocks with the scan check's failing copy on a used spare, release 1.2's
 # assertion and port-trace steps and ECO 2's, ECO 2's faulty copies,
 # release 3.0's source, floorplan and outline checks, release 3.1's source,
 # floorplan and macro checks and its comparison with release 3.0, and
-# release 3.2's netlist, floorplan and macro checks.
+# release 3.2's netlist, floorplan and macro checks, and ECO 3's start,
+# plan, frozen, source, model and bench-case checks with their failing
+# copies, its own checks and its gate-level pivot runs.
 # It stops at the first that fails; SIGNOFF OPEN (every failure listed in
 # signoff/pending) goes on.
 
 signoff: final layout-reports eco-final eco-reports eco-frozen-check release-digests release-digests-fails \
     grade-layout-reports lp-layout-reports eco2-start-check eco2-start-check-fails eco2-final eco2-reports \
     eco2-frozen-check eco2-frozen-check-fails compact-final compact-layout-reports wide-final wide-layout-reports \
-    wide-cts-final wide-cts-layout-reports
+    wide-cts-final wide-cts-layout-reports eco3-start-check eco3-start-check-fails eco3-final eco3-reports \
+    eco3-frozen-check eco3-frozen-check-fails
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_eco1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/grade_1229mhz $(SIGNOFF_ARGS)
@@ -273,6 +289,8 @@ signoff: final layout-reports eco-final eco-reports eco-frozen-check release-dig
 	signoff run signoff/$(WIDE_NAME).toml -D build=$(WIDE_DIR) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/wide $(SIGNOFF_ARGS)
 	signoff run signoff/$(WIDE_CTS_NAME).toml -D build=$(WIDE_CTS_DIR) -D sources=$(WIDE_DIR) -j $(SIGNOFF_CORES) \
 	    --out $(BUILD)/signoff/wide_cts $(SIGNOFF_ARGS)
+	signoff run signoff/$(ECO3_NAME).toml -D build=$(ECO3_DIR) -D start=$(WIDE_CTS_DIR) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/eco3 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-eco1
 	$(MAKE) --no-print-directory grade-own-checks
@@ -305,6 +323,18 @@ signoff: final layout-reports eco-final eco-reports eco-frozen-check release-dig
 	$(MAKE) --no-print-directory wide-cts-floorplan-check
 	$(MAKE) --no-print-directory wide-cts-floorplan-check-fails
 	$(MAKE) --no-print-directory wide-cts-macro-check-fails
+	$(MAKE) --no-print-directory own-checks-eco3
+	$(MAKE) --no-print-directory eco3-plan-fails
+	$(MAKE) --no-print-directory eco3-sources-check
+	$(MAKE) --no-print-directory eco3-sources-check-fails
+	$(MAKE) --no-print-directory eco3-unit-test
+	$(MAKE) --no-print-directory eco3-model-check
+	$(MAKE) --no-print-directory eco3-model-check-fails
+	$(MAKE) --no-print-directory eco3-cases-check
+	$(MAKE) --no-print-directory eco3-pivot-bench
+	$(MAKE) --no-print-directory eco3-pivot-bench-fails
+	$(MAKE) --no-print-directory eco3-pivot-gates
+	$(MAKE) --no-print-directory eco3-pivot-gates-fails
 
 FORCE:
 

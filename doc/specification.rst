@@ -228,11 +228,15 @@ Pivot of row i, with s a real binary32 value::
         s = fma(-R_ki.im, R_ki.im, s)
 
 The pivot is accepted only if its sign is clear and its biased exponent
-is from 2 to 252, that is 2^-125 <= s < 2^126. Otherwise the run stops with
+is from 2 to 251, that is 2^-125 <= s < 2^125. Otherwise the run stops with
 the status PIVOT_ERROR and the coefficients are unchanged. The range is
 narrower than all positive normal numbers because the reciprocal square
 root below is accurate only there: under 2^-125 the half pivot flushes to
-zero, and from 2^126 on the square of the estimate does.
+zero, and from 2^125 on the first Newton-Raphson step can leave y just
+under 2^-63, so that q = mul(y, y) of the second step flushes to zero and
+r comes out 1.5 times too large (for s from 0x7E7FFD09 to 0x7E7FFFFF).
+Computed for every s of biased exponents 2, 3, 250 and 251, r is within
+1.5e-7 of 1/sqrt(s) relative to it (run record eco3).
 Otherwise r_i = rsqrt(s) as given below. Only r_i is kept, since only the
 reciprocal of the diagonal is needed.
 
@@ -2506,3 +2510,152 @@ bench, coverage and mutants, which run once on release 3.1's RTL, and its
 layout through placement with the floorplan check, equivalence and early
 check. Release 3.1 keeps lock and its early check on its synthesized
 netlist. Every level keeps its early check in CI.
+
+Release 3.3: ECO 3, the pivot range, on release 3.2's base layers
+=================================================================
+
+Release 3.3 is release 3.2 with a functional ECO made with metal and vias
+alone, on release 3.2's routed database. Every cell of release 3.2 keeps
+its place and its master, so a chip built on release 3.2's base layers
+takes release 3.3 with new masks for M1 to M5 and V1 to V4 at most.
+
+Function
+--------
+
+The pivot check accepts biased exponents 2 to 251 (section Cholesky
+factor and forward substitution). A pivot from 2^125 up to 2^126 now ends
+the run in PIVOT_ERROR with the coefficients unchanged, where release 3.2
+solved with a reciprocal square root that could be 1.5 times too large.
+Nothing else changes: ID, registers, interface version 3 and every other
+result, port event and timing are release 3.2's.
+
+Changes to the RTL and the model
+--------------------------------
+
+One bound in ``dpd_solve.sv``: ``pivot_bad`` takes ``pivot[30:23] >
+8'd251``. The model's ``pivot_ok`` takes the same range. Both are the
+patch ``eco/eco3.patch`` on release 3.2's sources, and ``make
+eco3-sources-check`` holds every other file of the copy to release 3.2's.
+
+Making the ECO
+--------------
+
+The stage is ECO 2's (section Making the ECO of release 1.3) with release
+3.2's final DEF and GDS as the start, checked against
+``eco/release_3_2.sha256``. The changed endpoints are the data inputs of
+``u_solve.phase[1]``, ``u_solve.done_q``, ``u_solve.result[0]`` and
+``u_solve.result[1]``. They change only at the check of a pivot of biased
+exponent 252, in phase RSQRT at count 3, a state of 21 registers that no
+random pattern reaches, so the plan holds those registers there in one
+half of its 16,384 patterns (``focus`` in ``eco/eco3_nets.txt``), and the
+other half stays random.
+
+The ECO logic, ``eco/eco3_logic.v``, is written as the spare gates
+themselves, so that its order follows the arrival times: the pivot bits
+and the phase and count decodes go through the tree, and the solve's reset
+term and the four released data nets meet the last gate or two before
+their registers. Every released net that it reads has its own wires on M5
+or below.
+
+=============================== ==========================================
+Item                            Rule
+=============================== ==========================================
+released data net               through an INV and a NAND2 or NOR2 into
+                                its register, since spare gates all invert
+last gates before a register    take the spares nearest it first
+                                (``priority``), the register with the
+                                least slack first
+RSQRT decode                    a spare BUF takes over its 15 loads that
+                                have 121 ps of setup or more and feeds the
+                                check, so that the decode keeps only the
+                                load on release 3.2's worst path in the
+                                solve (``move``)
+net that loses most of its      routed whole, on M1 to M5
+pins
+released cells                  none added, removed, moved or resized
+clock pins                      none moved
+=============================== ==========================================
+
+Timing
+------
+
+The stage stops below +0.5 ps of setup or +3.0 ps of hold on the flow's
+extraction, in both modes at both corners, as ECO 2's did. Release 3.2's
+worst path in the solve runs from ``u_solve.phase[1]`` through the RSQRT
+decode with 10.6 ps of setup at SS on the flow's extraction. A branch of
+the decode's net to the check's gate took it to -40.6 ps in the first
+route, and the buffer that takes over the decode's other loads mends it.
+The data nets of the four registers had 171 to 284 ps of setup at SS.
+
+Level and build
+---------------
+
+The release is the sign-off level ``babbitt_dpd_eco3`` (configuration
+signoff/babbitt_dpd_eco3.toml), built in build/eco3. It includes release
+3.2's locked limits, and the testbench stays locked.
+
+=========================== ================================================
+Entry                       Content
+=========================== ================================================
+[frozen] start              release 3.2's final DEF
+[frozen] keep               base_layers, ports, pins, pin_order, outline and
+                            clock_tree, with nothing excepted
+[frozen] layers             M6 to M9 and V5 to V8
+goals                       cells_added, cells_removed, cells_moved and
+                            cells_resized at 0, nets_rerouted bounded from
+                            the measured run with about a tenth for a repair
+=========================== ================================================
+
+Verification of release 3.3
+---------------------------
+
+The locked bench and cases stay as they are, and the new cases are files
+of their own under tests/pivot_range, with their generator:
+
+- a model check: every accepted pivot among 28,576 (the 8,192 values
+  below 2^126, the 8,192 below 2^125, the 8,192 from 2^-125 and 4,000
+  drawn over all exponents) gets a reciprocal square root within 4 x 2^-24,
+  both cases end in PIVOT_ERROR at row 0, and the largest accepted damping
+  factor, 0x7DFFFFFF, updates coefficient 0 to within 1e-5 of a solve in
+  double precision (``make eco3-model-check``)
+- two bench cases, the bench's pivot run with pivots of 0x7E7FFFFF and
+  0x7E7FFD09, the damping factor alone setting row 0's pivot
+  (``make eco3-pivot-bench``), and the same run gate by gate on the ECO's
+  final netlist (``make eco3-pivot-gates``)
+
+Each is seen to fail on release 3.2: its model accepts the 759 pivots
+from 0x7E7FFD09 to 0x7E7FFFFF and solves both cases, and its RTL and
+final netlist send the update (``make eco3-model-check-fails``,
+``eco3-pivot-bench-fails`` and ``eco3-pivot-gates-fails``). The bench's
+twelve runs pass on the patched RTL and on the ECO's synthesized and final
+netlists, equivalence is proven against the patched RTL, and the own
+checks run on the ECO's block (``make own-checks-eco3``).
+
+What changes for the chip
+-------------------------
+
+=========================== ================================================
+Item                        Change from release 3.2
+=========================== ================================================
+masks                       M1 to M5 and V1 to V4 at most, with the base
+                            layers, M6 to M9 and V5 to V8 as in release 3.2
+function                    a pivot from 2^125 to 2^126 ends the run in
+                            PIVOT_ERROR
+timing models, netlist,     new, from the ECO's layout
+SPEF
+outline, pins, LEF          unchanged, with a LEF equal to release 3.2's
+cells, Vt mix, scan chains  release 3.2's cells, masters and chains
+ID, registers, ports        release 3.2's (interface version 3), so software
+                            cannot tell release 3.3 from 3.2 by ID
+=========================== ================================================
+
+Sign-off, CI and release
+------------------------
+
+``make signoff`` builds and judges all nine levels, checks the digests of
+the eight earlier releases (release 3.2's from ``eco/release_3_2.sha256``)
+and runs the own checks on each block. Release 3.3 is to pass sign-off
+under the release bars on all nine levels, with hand-off views from the
+ECO's database and a hand-off LEF equal to release 3.2's. CI takes release
+3.3's sources, function checks, model check, bench cases and early check
+on its synthesized netlist, beside the steps of the earlier levels.

@@ -13,7 +13,9 @@
 # ECO 2's block, release 1.3. Release 3.0 (HANDOFF_COMPACT, laid out
 # afresh) has an outline of its own, and its LEF is held to release 1.3's
 # pins only. Release 3.1's (HANDOFF_WIDE) is held to release 3.0's whole,
-# and release 3.2's (HANDOFF_WIDE_CTS) to release 3.1's.
+# and release 3.2's (HANDOFF_WIDE_CTS) to release 3.1's. With HANDOFF_ECO3
+# set in release 3.2's level they come from ECO 3's block, release 3.3,
+# whose LEF is held to release 3.2's.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -36,6 +38,15 @@ endif
 ifdef HANDOFF_WIDE_CTS
 ifndef LEVEL_AFRESH
 $(error HANDOFF_WIDE_CTS is release 3.2's hand-off and needs LEVEL_AFRESH, as make wide-cts-handoff sets)
+endif
+endif
+
+ifdef HANDOFF_ECO3
+ifndef LEVEL_AFRESH
+$(error HANDOFF_ECO3 is release 3.3's hand-off and needs LEVEL_AFRESH, as make eco3-handoff sets)
+endif
+ifndef ECO3_DIR
+$(error HANDOFF_ECO3 needs ECO3_DIR, the ECO's build folder, as make eco3-handoff sets)
 endif
 endif
 
@@ -70,7 +81,19 @@ HANDOFF_FINAL_DIR := $(LAYOUT_FINAL_DIR)
 HANDOFF_FINAL_DEF := $(LAYOUT_FINAL_DEF)
 HANDOFF_FINAL_NETLIST := $(LAYOUT_FINAL_NETLIST)
 
-ifdef HANDOFF_WIDE_CTS
+ifdef HANDOFF_ECO3
+# Release 3.3 is ECO 3 on release 3.2's block in metal alone, a drop-in
+# for release 3.2 with the same abstract
+HANDOFF_DIR := $(ECO3_DIR)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_LAYOUT_DIR := $(ECO3_DIR)/layout
+HANDOFF_STAGE := 12_eco2_final
+HANDOFF_FINAL_DIR := $(ECO3_DIR)/final
+HANDOFF_FINAL_DEF := $(HANDOFF_FINAL_DIR)/$(TOP).def
+HANDOFF_FINAL_NETLIST := $(HANDOFF_FINAL_DIR)/$(TOP).v
+HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/wide_cts/handoff/$(TOP).lef
+HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order
+else ifdef HANDOFF_WIDE_CTS
 # Release 3.2 is a drop-in for release 3.1, with the same abstract
 HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/wide/handoff/$(TOP).lef
 HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order
