@@ -11,7 +11,7 @@ given in the Babbitt-DPD interface description and the arithmetic in the
 Babbitt-DPD specification. Every figure below is measured on the
 signed-off block of release 1.1 and names its run record in runs/, unless
 it names release 1.0 or stands in the sections on releases 1.2, 1.3, 2.0,
-3.0, 3.1 and 3.2.
+3.0, 3.1, 3.2 and 3.3.
 
 Release 1.1
 ===========
@@ -26,6 +26,44 @@ netlist, SPEF and SDC are new, from the ECO's database, and the scan
 chains are longer (section Clocks). A chip integrated with release 1.0's
 views swaps in release 1.1's files and needs no other change. Software
 tells the versions apart by the version field of ID.
+
+
+Release 3.3, ECO 3: the pivot range
+===================================
+
+Release 3.3 is release 3.2 with ECO 3, made in metal and vias alone on
+release 3.2's routed block. It is a drop-in for release 3.2: a chip built
+on release 3.2's base layers takes it with new masks for M1 to M5 and V1
+to V4 at most, and every cell, the clock tree, the pins and the scan
+chains are release 3.2's. The hand-off LEF has release 3.2's lines, with
+the supply pins VDD and VSS listed first instead of last. The figures below
+come from its sign-off run (run record eco3).
+
+======================== =====================================================
+Item                     Change from release 3.2
+======================== =====================================================
+function                 a pivot of the solve from 2^125 up to 2^126 ends the
+                         run in PIVOT_ERROR with the coefficients unchanged
+ID, registers, ports     unchanged (ID 0xBD0300LL), so software cannot tell
+                         release 3.3 from 3.2 by its registers
+timing views             new SS and FF Liberty, netlist, SPEF and SDC, from
+                         the ECO's database; setup +7.9 ps and hold +9.0 ps
+                         as in release 3.2, clock insertion unchanged
+netlist                  release 3.2's cells, 22 spares now in use, and the
+                         RSQRT decode's loads split onto a spare buffer
+scan chains              release 3.2's chains and order; the logic that the
+                         patterns test changes at the spares in use
+power, static drop       42.80 mW on the TT workload, 0.75% VDD and 0.76% VSS
+======================== =====================================================
+
+Software that sets DAMPING at 2^125 or above (0x7E000000 and up) gets
+PIVOT_ERROR on every run, since row 0's pivot is at least the damping
+factor.
+
+``make handoff`` builds release 3.3's views under ``build/eco3/handoff/``
+from the ECO's database, one corner a session, with the same files and
+checks as release 3.2's. Its LEF comparison with release 3.2's must fail
+on a copy with one pin moved.
 
 
 Release 3.2, clock tree for the wide floorplan

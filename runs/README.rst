@@ -575,6 +575,30 @@ stage gives no such figure.
        on the eight blocks; seven releases' digests equal; hand-off views
        of 3.2 built, LEF equal to 3.1's; DRC draws seed 2 and 3 pass; 188
        minutes
+   * - eco3
+     - 5092afe
+     - ECO 3 on release 3.2, four routes
+     - -55.3 to +5.6 (flow)
+     - -
+     - +9.5 (flow)
+     - -
+     - 0
+     - 12,185
+     - logic as mapped by synthesis -55.3, as spare gates in arrival order
+       -40.6 (the RSQRT decode loaded), its slack loads on a spare BUF
+       -9.2, phase[1]'s gates nearest first +5.6
+   * - eco3
+     - 5092afe
+     - release 3.3, sign-off
+     - +7.9
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 12,185
+     - run of record: SIGNOFF PASS (29) with --record; 22 spares, 43 nets
+       rerouted on M1 to M5, no cell added, moved or resized; pivot cases
+       and model check pass, and fail on release 3.2; 42.80 mW
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the

@@ -69,6 +69,20 @@ babbitt_dpd_eco2,setup_slack_ns,0.009442
 babbitt_dpd_eco2,synth_cells,44365
 babbitt_dpd_eco2,timed_endpoints,37162
 babbitt_dpd_eco2,wire_length_um,252312
+babbitt_dpd_eco3,bench_update_cycles,32587
+babbitt_dpd_eco3,cell_area_um2,7555.18
+babbitt_dpd_eco3,core_area_um2,24213.1
+babbitt_dpd_eco3,die_area_um2,24927.7
+babbitt_dpd_eco3,excepted_endpoints,2466
+babbitt_dpd_eco3,exceptions,16
+babbitt_dpd_eco3,hold_slack_ns,0.008957
+babbitt_dpd_eco3,max_delays_ns,1
+babbitt_dpd_eco3,period_ns,1
+babbitt_dpd_eco3,power_mw,42.7972
+babbitt_dpd_eco3,setup_slack_ns,0.007942
+babbitt_dpd_eco3,synth_cells,44144
+babbitt_dpd_eco3,timed_endpoints,37101
+babbitt_dpd_eco3,wire_length_um,253468
 babbitt_dpd_lp,bench_update_cycles,32587
 babbitt_dpd_lp,cell_area_um2,7624.64
 babbitt_dpd_lp,core_area_um2,30350
