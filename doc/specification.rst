@@ -2582,10 +2582,11 @@ Timing
 The stage stops below +0.5 ps of setup or +3.0 ps of hold on the flow's
 extraction, in both modes at both corners, as ECO 2's did. Release 3.2's
 worst path in the solve runs from ``u_solve.phase[1]`` through the RSQRT
-decode with 10.6 ps of setup at SS on the flow's extraction. A branch of
-the decode's net to the check's gate took it to -40.6 ps in the first
-route, and the buffer that takes over the decode's other loads mends it.
-The data nets of the four registers had 171 to 284 ps of setup at SS.
+decode with 10.6 ps of setup at SS on the flow's extraction, so the ECO
+adds no load to the decode's net: the buffer that feeds the check takes
+the decode's other loads. The data nets of the four registers have 171 to
+284 ps of setup at SS in release 3.2, which the two spare gates before
+each register and their wires must stay within.
 
 Level and build
 ---------------

@@ -599,6 +599,16 @@ stage gives no such figure.
      - run of record: SIGNOFF PASS (29) with --record; 22 spares, 43 nets
        rerouted on M1 to M5, no cell added, moved or resized; pivot cases
        and model check pass, and fail on release 3.2; 42.80 mW
+   * - ci_eco3
+     - 0d05ffe
+     - CI, release 3.3 in a third lane
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 42 of 42 steps in 11.6 minutes on a clean clone with an empty HOME
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
