@@ -609,6 +609,21 @@ stage gives no such figure.
      - -
      - -
      - 42 of 42 steps in 11.6 minutes on a clean clone with an empty HOME
+   * - release_3_3
+     - f38dafe
+     - all nine levels, sign-off
+     - +7.9
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 12,185
+     - release: SIGNOFF PASS on the eight levels of release 3.2 and
+       babbitt_dpd_eco3 (30), nothing open, lock compared; own checks on
+       the nine blocks; eight releases' digests equal, release 3.3's DEF
+       and GDS equal the working build's; hand-off views of 3.3 built, LEF
+       passes the comparison with 3.2's; DRC draws seed 2 and 3 pass;
+       246 minutes
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
