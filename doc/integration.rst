@@ -470,11 +470,19 @@ ring_clk   register ring, 200 MHz, asynchronous to   100 MHz
            clk
 ========== ========================================= ==============
 
-The two clocks may have any phase and frequency relation, since the
-crossings inside the block are synchronized. Both clocks must run whenever
-either reset is asserted, because the flops reset at a clock edge and a
-handshake between the domains must be able to return to idle during a
-reset.
+The crossings inside the block are synchronized, so the two clocks may
+have any phase and frequency relation, with one limit. The timing figures
+at the ring (the COEF_WAIT windows and the bounds on COMMAND_BUSY and on
+the refill of STATUS after a ring reset) and the rule that a command whose
+request rose before a ring reset is executed hold while three clk cycles
+are shorter than one ring_clk cycle, as at the functional clocks. With a
+slower clk the figures grow, and a ring reset soon after a COMMAND write
+can lose the command. Both clocks must run whenever either reset is
+asserted, because the flops reset at a clock edge and a handshake between
+the domains must be able to return to idle during a reset. While neither
+reset is asserted, either clock may stop and start again: the crossings
+wait for it and the block goes on as before, but figures that join the
+two clocks do not hold across the stop.
 
 In functional use ``scan_en`` and ``test_mode`` are tied low. In scan
 shift both are high and both clocks run at 100 MHz. Chains 0 to 7 shift
@@ -582,11 +590,13 @@ controller checks the length of what it sends and reads a register back
 where that matters.
 
 A run is started by writing the configuration registers and then COMMAND
-with START. STATUS keeps its previous code for a few ring_clk cycles after
-the command, so the controller first waits for BUSY or a refusal
-(PARAM_ERROR, UNINIT_ERROR) and then for the end of BUSY. COMMAND_BUSY
-lasts a few ring_clk cycles after each COMMAND write, and a COMMAND write
-during that time returns with ERROR set and is simply repeated. The 16 instances
+with START. Until COMMAND_BUSY clears, STATUS can still show the code from
+before the command, and a run can already have ended, with TIMEOUT for
+example, when it clears. So the controller waits for COMMAND_BUSY to clear
+and then for a code other than BUSY. COMMAND_BUSY clears at most 17
+ring_clk cycles after the COMMAND frame's last byte (interface
+description, Starting a run), and a COMMAND write during that time returns
+with ERROR set and is simply repeated. The 16 instances
 run independently, so the controller can keep all of them training at once.
 
 
@@ -594,8 +604,9 @@ Settle count
 ============
 
 After the 16th transfer of a coefficient set the core waits SETTLE clk
-cycles, arms the capture at most 16 cycles later, and begins the capture at
-the next ``cap_start``. SETTLE must cover the loop delay, which runs from
+cycles and begins the capture at the first ``cap_start`` sampled SETTLE + 3
+clk edges or more after the transfer (Babbitt-DPD specification, Run
+sequence, step 3). SETTLE must cover the loop delay, which runs from
 the 16th transfer to the first sample on ``cap_data`` whose y reflects the
 new set. It is the sum of:
 

@@ -54,10 +54,13 @@ The capture input has no backpressure. A sample is present in each cycle
 with ``cap_valid`` high, at most one a cycle (983.04 MS/s at most). When
 the core has armed a capture, the first cycle with ``cap_valid`` and
 ``cap_start`` both high starts it, and that sample and the next 511 valid
-samples are stored. Samples at any other time are ignored, and so is
-``cap_start`` while the capture is not armed or after it has begun. Gaps
-in ``cap_valid`` are allowed; they lengthen the capture but do not change
-its content.
+samples are stored. A ``cap_start`` sampled at the rising clk edge SETTLE +
+3 edges after the run's last coefficient transfer, or later, can start it
+(Babbitt-DPD specification, Run sequence, step 3, which also gives the edge
+for a run that has sent no set). Samples at any other time are ignored, and
+so is ``cap_start`` while the capture is not armed or after it has begun.
+Gaps in ``cap_valid`` are allowed; they lengthen the capture but do not
+change its content.
 
 Coefficient output
 ------------------
@@ -113,6 +116,10 @@ frame with HOP equal to 0 executes it:
   read-only register, and then changes no register (a read of such an
   address returns 0).
 
+No node clears TAKEN or ERROR, so the controller sends both clear. A frame
+sent with ERROR set returns with it set even where the node has written the
+register.
+
 A COMMAND write with neither START nor ABORT set is still carried to the
 core, which ignores it, and sets COMMAND_BUSY like any other.
 
@@ -157,10 +164,12 @@ Address Name           Access Reset        Content
                                            last run, binary32
 ======= ============== ====== ============ =========================================
 
-Bits not listed read as 0 and ignore writes. Addresses 0x0D to 0x1F hold
-no register. E is the sum of abs(e(n))^2 over the 512 samples of a
-capture, with e in real units, so a THRESHOLD of 0.5 stops a run whose
-mean squared error is below about 0.001.
+Bits not listed read as 0 and ignore writes. Addresses 0x0D to 0x1F hold no
+register. With a sample in every cycle from the first in which the capture
+can begin, a CAP_TIMEOUT of 513 or more lets it complete, and one of 1 to
+512 ends the run in TIMEOUT. E is the sum of abs(e(n))^2 over the 512
+samples of a capture, with e in real units, so a THRESHOLD of 0.5 stops a
+run whose mean squared error is below about 0.001.
 
 ENERGY and ENERGY_FIRST take the E of a pass 0 that finishes while its run
 is still in progress. ENERGY takes every such E. ENERGY_FIRST takes only
@@ -216,8 +225,8 @@ certainly 1             from A + 8 ring_clk cycles to B + 4 ring_clk   from A + 
                         cycles + 1 clk cycle                           cycles
 certainly 0             from C + 8 ring_clk cycles to D + 4 ring_clk   from C + 40 to D + 21 clk
                         cycles + 1 clk cycle                           cycles
-certainly 0 after reset later than E + 4 ring_clk cycles + 1 clk       later than E + 21, to
-                        cycle, to D + 4 ring_clk cycles + 1 clk cycle  D + 21 clk cycles
+certainly 0 after reset from E + 5 ring_clk cycles + 1 clk cycle to    from E + 26 to D + 21
+                        D + 4 ring_clk cycles + 1 clk cycle            clk cycles
 free                    from B + 4 ring_clk cycles + 1 clk cycle to    19 clk cycles, after B + 21
                         B + 8 ring_clk cycles, and likewise after D    and after D + 21
 ======================= ============================================== ==========================
@@ -284,14 +293,23 @@ Starting a run
 --------------
 
 Software writes the configuration registers, then COMMAND with START. The
-core takes a snapshot of DAMPING, STEP, THRESHOLD, ITER_LIMIT, SETTLE,
-CAP_TIMEOUT and CONFIG when the command reaches it. COMMAND_BUSY is set by
-the COMMAND write and clears once STATUS reflects the command, that is
-after the second complete status update that follows the command's
-crossing. Software polls STATUS until COMMAND_BUSY is clear, and then until
-the code is no longer BUSY. With COMMAND_BUSY clear, the code is BUSY for a
-run that started, the refusal for one that was refused, and ABORTED (or,
-for a deferred abort, BUSY until the set is sent) after an ABORT.
+run uses the values that DAMPING, STEP, THRESHOLD, ITER_LIMIT, SETTLE,
+CAP_TIMEOUT and CONFIG hold when the COMMAND write is taken, which the
+command carries to the core. COMMAND_BUSY is set by the COMMAND write and
+clears once STATUS reflects the command, that is after the second complete
+status update that follows the command's crossing. While three clk cycles
+are shorter than one ring_clk cycle, the crossing returns to idle 8
+ring_clk cycles after the edge that samples the frame's last byte on
+``ring_in_data``, the first of those updates arrives 1 to 4 cycles later
+and the second 4 cycles after it. So every read taken up to 13 ring_clk
+cycles after that edge returns COMMAND_BUSY set, and every read taken from
+17 cycles on returns it clear (85 ns at 200 MHz; record latency_probe).
+Software polls STATUS until COMMAND_BUSY is clear, and then until the code
+is no longer BUSY. With COMMAND_BUSY clear, the code is BUSY for a run that
+started, or the end code of a run that has already ended (for example
+TIMEOUT with a CAP_TIMEOUT below the capture's length), the refusal for one
+that was refused, and ABORTED (or, for a deferred abort, BUSY until the set
+is sent) after an ABORT.
 
 Where requests meet
 ===================
@@ -306,12 +324,14 @@ START while BUSY                     Ignored; the run goes on.
 START and ABORT in one write         The run in progress, if any, is aborted, then
                                      the new run starts (and is checked).
 COMMAND write while COMMAND_BUSY     Refused: the frame returns with ERROR set and
-                                     nothing happens. COMMAND_BUSY lasts about ten
-                                     cycles after each COMMAND write.
+                                     nothing happens. COMMAND_BUSY lasts at most 17
+                                     ring_clk cycles (section Starting a run).
 ABORT before the first coefficient   At once: STATUS becomes ABORTED, nothing is
 write of an update or identity load  written or sent.
 ABORT from that write to the 16th    Deferred: the 16 coefficients are written and
 transfer                             sent, then the run ends with ABORTED.
+ABORT while a START with ABORT       The queued START is cancelled, and the run ends
+waits for its deferred set           ABORTED once the set is sent.
 ABORT while idle                     Ignored.
 ``cap_start`` while not armed        Ignored.
 ``cap_start`` during a capture       Ignored; the capture goes on.
@@ -337,7 +357,9 @@ ring reset during a frame            The frame is lost from this node on; the ru
                                      goes on.
 read of STATUS, ITERATIONS, ENERGY   Returns the reset value (0) until the core's
 or ENERGY_FIRST just after a ring    next status update arrives, at most 12
-reset alone                          ring_clk cycles after the ring leaves reset.
+reset alone                          ring_clk cycles after the ring leaves reset
+                                     while three clk cycles are shorter than one
+                                     ring_clk cycle.
 ABORT while the actuator stalls a    Deferred as above. STATUS reads BUSY with
 set                                  COEF_WAIT set until the actuator has taken the
                                      rest of the set.
@@ -357,20 +379,25 @@ Resets
 Reset                   Minimum length                              Effect
 ======================= =========================================== =================
 ``rst_n``               32 clk cycles and 4 ring_clk cycles,         core to IDLE,
-                        whichever is longer, with both clocks        ENERGY_FIRST to 0
-                        running                                      and MEASURED clear
+                        whichever is longer, with both clocks        ITERATIONS, ENERGY
+                        running                                      and ENERGY_FIRST
+                                                                     to 0 and MEASURED
+                                                                     clear
 ``ring_rst_n``          8 ring_clk cycles, with both clocks running  registers to their
                                                                      reset values
 ======================= =========================================== =================
 
-Each domain leaves reset at the third rising edge of its clock after its
-reset port rises. From that edge on the ring node watches ``ring_in_valid``
-and takes, and forwards, only frames whose first byte follows a cycle in
-which it saw ``ring_in_valid`` low out of reset. A frame that arrives
-earlier, or straddles the release, is dropped from this node on. The core
-ignores ``cap_*`` and ``coef_ready`` while in reset and starts idle, so
-after a core reset the next capture and the next coefficient follow a
-START.
+At the ring, a core reset alone shows in STATUS, ITERATIONS, ENERGY and
+ENERGY_FIRST once the core's first status update after the reset arrives
+(section Coefficient wait gives when), and until then they keep their
+values. Each domain leaves reset at the third rising edge of its clock
+after its reset port rises. From that edge on the ring node watches
+``ring_in_valid`` and takes, and forwards, only frames whose first byte
+follows a cycle in which it saw ``ring_in_valid`` low out of reset. A frame
+that arrives earlier, or straddles the release, is dropped from this node
+on. The core ignores ``cap_*`` and ``coef_ready`` while in reset and starts
+idle, so after a core reset the next capture and the next coefficient
+follow a START.
 
 Interface versions
 ==================

@@ -311,8 +311,9 @@ for i = 0 to 15. If any of the 32 results is NaN or infinite, the run stops
 with the status NONFINITE and no coefficient is written. Otherwise each
 part is clamped to the Q2.16 range, from -2.0 (C0000000) to
 2 - 2^-16 (3FFFFF80), by comparing binary32 values, and the 16 clamped
-coefficients are written back. The stored value is then exactly what the
-actuator applies, so repeated updates past saturation do not wind up.
+coefficients are written back. A clamped part is stored as a bound, which
+is exact in Q2.16, so repeated updates past saturation do not wind up.
+Other parts keep their binary32 value, which Output conversion rounds.
 
 Output conversion
 -----------------
@@ -328,34 +329,55 @@ Run sequence
 ============
 
 A run trains the branch named in the configuration. It starts when the
-ring delivers a START command to an idle core. The core then takes a
+ring delivers a START command to an idle core. The command word carries a
 snapshot of the configuration (damping, step, threshold, iteration limit,
-settle count, capture timeout, branch, load-identity) and uses only the
-snapshot until the run ends.
+settle count, capture timeout, branch, load-identity) as the registers
+hold it when the COMMAND write is taken (section Crossings), and the core
+uses only the snapshot until the run ends.
+
+A command reaches the core at the clk edge at which the crossing hands it
+to the sequencer. While three clk cycles are shorter than one ring_clk
+cycle, that edge lies 3 ring_clk cycles and 2 to 4 clk cycles after the
+ring_clk edge that samples the COMMAND frame's last byte (17 to 19 clk
+cycles at 200 MHz and 1.0 GHz). Cycle counts below are clk cycles from the
+clk edge named, as the latency probe measured them on the RTL of every
+release (record latency_probe). Under the same condition a change of the
+status word shows in every read of the ring taken 8 ring_clk cycles or
+more after it (section Timing of the bit at the ring).
 
 1. Check. The run is refused with the status PARAM_ERROR if the damping,
    the step or the threshold has its sign bit set or an exponent field of
    255, or if the iteration limit is 0. It is refused with the status
    UNINIT_ERROR if the branch's coefficients have not been written since
-   the core's reset and load-identity is not set. A refused run changes
-   nothing else.
+   the core's reset and load-identity is not set. A run that fails both
+   checks gets PARAM_ERROR. A refused run changes nothing else. The code,
+   BUSY or the refusal, is in the status word 2 cycles after the START
+   reaches the core.
 2. Identity. With load-identity set, the identity set is written to the
-   branch's 16 coefficient words and sent to the actuator.
+   branch's 16 coefficient words and sent to the actuator. Its first
+   coefficient is offered 26 cycles after the START reaches the core.
 3. Settle. The core waits the settle count, in clk cycles, after the last
    coefficient transfer of this run, or after the start if none has been
    sent yet. This lets the actuator, the PA and the observation path
-   reflect the coefficients before they are measured. The capture is
-   armed at most 16 cycles after the settle count has run out. The one
-   exception is the first capture of a run that starts while the passes of
-   an earlier run, ended at its pass 0 or by ABORT, are still draining
-   from the pipeline: arming then waits for them, up to about 1,100
-   cycles.
+   reflect the coefficients before they are measured. The count starts at
+   the clk edge of that transfer, or at the edge after the START reaches
+   the core. A ``cap_start`` sampled at the rising clk edge settle count +
+   3 edges after it, or at a later one, begins the capture, and one
+   sampled earlier is ignored (with a settle count of 0 and no transfer,
+   4 edges). The one exception is a run that starts while the passes of an
+   earlier run, ended at its pass 0 or by ABORT, are still draining from
+   the pipeline: the identity set, or without one the capture, then waits
+   for them and comes at most 535 cycles later than these rules give.
 4. Capture. The capture is armed. The next ``cap_start`` with
    ``cap_valid`` begins it, and it stores that sample and the next 511
    valid samples. A ``cap_start`` before arming is ignored, and so is one
    during a capture. If the capture timeout is not zero and the 512th
    sample has not been stored that many cycles after arming, the run ends
-   with the status TIMEOUT.
+   with the status TIMEOUT. TIMEOUT is in the status word T cycles after
+   the first edge at which a ``cap_start`` can begin the capture, with T
+   the capture timeout. So with a sample in every cycle from that edge, a
+   capture timeout of 513 or more lets the capture complete, and one of 1
+   to 512 ends the run.
 5. Pass 0. Its entries include the error energy E. If E is below the
    threshold, the run ends with the status CONVERGED. Otherwise, if the
    number of updates in this run equals the iteration limit, it ends with
@@ -391,7 +413,10 @@ It takes effect at once, except from the first coefficient RAM write of an
 update or of the identity set until the 16th transfer of that set: an abort
 in that window waits until all 16 coefficients are written and accepted.
 The actuator and the RAM therefore always hold the same complete set. An
-ABORT to an idle core does nothing.
+ABORT that takes effect at once puts ABORTED in the status word 2 cycles
+after it reaches the core. An ABORT to an idle core does nothing. An
+ABORT that arrives while a START with ABORT waits for the set in flight
+cancels that START, and the run ends ABORTED.
 
 Status
 ------
@@ -414,6 +439,10 @@ NONFINITE               9     an updated coefficient was not finite
 The core also reports the number of updates of the current or last run and
 the E of the most recent pass 0 that finished while its run was still in
 progress. The E of a pass 0 that drains after an ABORT is not reported.
+Pass 0's E is in the status word 532 cycles after the clk edge that
+samples the capture's 512th sample, so ENERGY shows it from 572 cycles on
+at 200 MHz and 1.0 GHz. CONVERGED or LIMIT, if the run ends there, is in
+the status word 534 cycles after that edge.
 
 Interface version 2 adds the E of the first such pass 0 of the current or
 last run (ENERGY_FIRST) and a flag, MEASURED. The flag is cleared in the
@@ -484,20 +513,24 @@ actuator may hold a partial set. ``coef_valid`` falls at the third rising
 edge of clk after ``rst_n`` falls, the first edge at which the early reset
 output is low. A coefficient taken at that edge or before is recorded, and
 none is offered after it.
-The ring keeps all its registers. Its STATUS register shows IDLE as soon as
-the core's first status update after the reset arrives (within about ten
-ring_clk cycles). A command whose request reaches the core while the core
+The ring keeps all its registers. Its STATUS register shows IDLE, and
+ITERATIONS and ENERGY read 0 like ENERGY_FIRST, as soon as the core's
+first status update after the reset arrives (within about ten ring_clk
+cycles). A command whose request reaches the core while the core
 is in reset is acknowledged and discarded. A command already taken before
 the reset is not repeated.
 
 A ring reset alone returns the ring's registers to their reset values,
 drops any frame in flight, and clears ``ring_out_valid`` at the third
 rising edge of ring_clk after ``ring_rst_n`` falls. The core continues its run, which uses its own
-snapshot. A command whose request rose before the ring reset is executed.
-STATUS, ITERATIONS, ENERGY and ENERGY_FIRST read their reset value 0 until
-the core's next status update refills them, at most 12 ring_clk cycles
-after the ring leaves reset (the interface description's table of requests
-that meet).
+snapshot. While three clk cycles are shorter than one ring_clk cycle, a
+command whose request rose before the ring reset is executed, and STATUS,
+ITERATIONS, ENERGY and ENERGY_FIRST read their reset value 0 until the
+core's next status update refills them, at most 12 ring_clk cycles after
+the ring leaves reset (the interface description's table of requests that
+meet). With a slower clk the reset can clear the request before the core
+has seen it, so the command is lost, and the refill waits for the core's
+side of the handshake.
 
 Crossings
 ---------
@@ -507,7 +540,8 @@ Two four-phase handshakes cross between the domains, and only through
 
 - command, ring to core: {START, ABORT} with the configuration snapshot
   (damping, step, threshold, iteration limit, settle count, capture
-  timeout, branch, load-identity), 149 bits;
+  timeout, branch, load-identity), 149 bits, loaded from the ring's
+  registers one ring_clk cycle after the COMMAND write is taken;
 - status, core to ring: the status code, the update count, E, and in
   version 2 the first E of the run and MEASURED, 77 bits ({MEASURED,
   first E, code, count, E}, with version 1's 44 bits at [43:0]).

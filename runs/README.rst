@@ -624,6 +624,20 @@ stage gives no such figure.
        and GDS equal the working build's; hand-off views of 3.3 built, LEF
        passes the comparison with 3.2's; DRC draws seed 2 and 3 pass;
        246 minutes
+   * - latency_probe
+     - c45792c
+     - RTL probe of every release
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cycle figures of the documents: COMMAND_BUSY clear from 14 to 17
+       ring_clk edges after the last byte, first capture edge SETTLE + 3
+       after the last transfer, TIMEOUT T after the first capture edge,
+       pass 0's E 532 after the 512th sample, drain at most 535; the same on
+       the RTL of releases 1.0 to 3.3
 
 Area is the standard-cell area for synthesis and the design area (cells,
 taps and RAMs) for layout. "Trial" marks a global route run by hand on the
