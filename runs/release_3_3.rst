@@ -133,8 +133,16 @@ CI, and what this run did not make
 ----------------------------------
 
 CI record ci_eco3 is of 0d05ffe; f38dafe adds only the CI record and a
-wording change in the specification, which no CI step reads. CI was not
-run again on f38dafe. The release run did not make the IDLE power, the
+wording change in the specification, which no CI step reads. After this
+record was written, CI ran once more through ``.ci/run`` on a clean clone
+of a60e984 (two commits on: the latency probe and the document changes,
+which no CI step reads) beside the lock folder, with an empty HOME and
+the machine otherwise idle::
+
+    ci: 42 passed, 0 failed
+    rc 0 elapsed 1175 s (19.6 minutes)
+
+No step failed or was skipped. The release run did not make the IDLE power, the
 clock figures, the hold buffer census or the density figures; release 3.3
 keeps release 3.2's cells and clock tree, and record eco3 gives the
 figures of its working build, whose final DEF and GDS are the release's.
