@@ -43,6 +43,14 @@ PRIORITY = []
 # slow net that a spare buffer takes over. The simulation of the patched
 # layout shows that each still sees the same function.
 MOVES = []
+# Spare flops that an earlier ECO put in use, each with the register that
+# it holds (bindings file: held SPARE REGISTER), so that the simulation of
+# the patched layout compares them with the patched netlist's registers.
+HELD = {}
+# Released nets that gain a branch but are routed whole (bindings file:
+# whole NET ...), where the router moves a released wire to reach the
+# branch. Their wires stay below M6.
+WHOLE = []
 
 
 def focused(key, value):
@@ -104,6 +112,14 @@ def read_bindings(path):
             if len(words) != 3 or words[2] not in ("0", "1"):
                 raise PlanError("%s:%d: focus REGISTER 0|1" % (path, number))
             FOCUS[words[1]] = int(words[2])
+        elif words[0] == "held":
+            if len(words) != 3 or not SPARE.match(words[1]):
+                raise PlanError("%s:%d: held SPARE REGISTER" % (path, number))
+            HELD[words[1]] = words[2]
+        elif words[0] == "whole":
+            if len(words) < 2:
+                raise PlanError("%s:%d: whole NET ..." % (path, number))
+            WHOLE.extend(words[1:])
         elif words[0] == "endpoint":
             if len(words) != 3:
                 raise PlanError("%s:%d: endpoint PORT REGISTER" % (path, number))
@@ -326,11 +342,17 @@ class Plan:
     # Spares
 
     def free_spares(self):
+        """Spares whose pins, the clock pin aside, are all on their group's tie net.
+
+        A spare that an earlier ECO connected is in use and is left out.
+        """
         spares = defaultdict(list)
-        for instance, (cell, _) in self.layout_netlist.instances.items():
+        for instance, (cell, pins) in self.layout_netlist.instances.items():
             found = SPARE.match(instance)
             if found and not found.group(3).startswith("tielo"):
-                spares[cell].append(instance)
+                tie = SPARE_TIE % (found.group(1), found.group(2))
+                if all(net == tie for pin, net in pins.items() if pin != "CLK" and net is not None):
+                    spares[cell].append(instance)
         return spares
 
     def rejected(self, spare):
@@ -514,6 +536,15 @@ class Plan:
             # The net left behind loses most of its pins and is routed whole
             self.freed.add(old)
 
+        # Bound nets routed whole
+        chosen = set(self.choice.values())
+        for net in WHOLE:
+            if net not in chosen:
+                raise PlanError("whole names %s, which no mapped cell connects to" % net)
+            if self.high(net):
+                raise PlanError("whole names %s, which has wires above M5" % net)
+            self.freed.add(net)
+
         # Flops: data, clock, scan
         self.moved_clocks = []
         self.chain = []
@@ -607,6 +638,10 @@ class Plan:
             patched.loads[source].append(("ASSIGN", target))
             patched.driver[target] = ("ASSIGN", source)
         renamed = {self.used[flop["name"]]: flop["register"] for flop in self.flop_specs}
+        for spare, register in HELD.items():
+            if spare not in netlist.instances:
+                raise PlanError("held names %s, which is no instance of the layout" % spare)
+            renamed[spare] = register
 
         class Renamed(SpareLogic):
             def leaf_key(self, net):
