@@ -16,6 +16,8 @@
 # and release 3.2's (HANDOFF_WIDE_CTS) to release 3.1's. With HANDOFF_ECO3
 # set in release 3.2's level they come from ECO 3's block, release 3.3,
 # whose LEF is held to release 3.2's.
+# With HANDOFF_ECO4 set in release 1.2's level they come from ECO 4's
+# block, release 1.4, whose LEF is held to release 1.3's.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -50,6 +52,15 @@ $(error HANDOFF_ECO3 needs ECO3_DIR, the ECO's build folder, as make eco3-handof
 endif
 endif
 
+ifdef HANDOFF_ECO4
+ifndef LEVEL_AFRESH
+$(error HANDOFF_ECO4 is release 1.4's hand-off and needs LEVEL_AFRESH, as make eco4-handoff sets)
+endif
+ifndef ECO4_DIR
+$(error HANDOFF_ECO4 needs ECO4_DIR, the ECO's build folder, as make eco4-handoff sets)
+endif
+endif
+
 ifdef HANDOFF_ECO2
 # Release 1.3's views come from ECO 2's database, and its LEF is held to
 # release 1.2's by the comparison that release 1.2 used.
@@ -81,7 +92,19 @@ HANDOFF_FINAL_DIR := $(LAYOUT_FINAL_DIR)
 HANDOFF_FINAL_DEF := $(LAYOUT_FINAL_DEF)
 HANDOFF_FINAL_NETLIST := $(LAYOUT_FINAL_NETLIST)
 
-ifdef HANDOFF_ECO3
+ifdef HANDOFF_ECO4
+# Release 1.4 is ECO 4 on release 1.3's block in metal alone, a drop-in
+# for release 1.3 with the same abstract, held by release 1.3's comparison
+HANDOFF_DIR := $(ECO4_DIR)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_LAYOUT_DIR := $(ECO4_DIR)/layout
+HANDOFF_STAGE := 12_eco2_final
+HANDOFF_FINAL_DIR := $(ECO4_DIR)/final
+HANDOFF_FINAL_DEF := $(HANDOFF_FINAL_DIR)/$(TOP).def
+HANDOFF_FINAL_NETLIST := $(HANDOFF_FINAL_DIR)/$(TOP).v
+HANDOFF_RELEASED_LEF := $(RELEASE_BUILD)/eco2/handoff/$(TOP).lef
+HANDOFF_LEF_COMPARE := python3 flow/handoff_lef_compare.py --pin-order --implants-may-differ
+else ifdef HANDOFF_ECO3
 # Release 3.3 is ECO 3 on release 3.2's block in metal alone, a drop-in
 # for release 3.2 with the same abstract
 HANDOFF_DIR := $(ECO3_DIR)/handoff
