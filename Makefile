@@ -78,6 +78,7 @@ export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/eco.mk
 -include flow/handoff.mk
 -include flow/grade.mk
+-include flow/grade_pivot.mk
 -include flow/lp.mk
 -include flow/power.mk
 -include flow/port_trace.mk
@@ -88,6 +89,7 @@ export LAYOUT_SHIFT_SDC := $(SHIFT_SDC)
 -include flow/wide_compare.mk
 -include flow/wide_cts.mk
 -include flow/eco3.mk
+-include flow/eco4.mk
 -include flow/lint_levels.mk
 
 floorplan: $(LAYOUT_FLOORPLAN)
@@ -176,26 +178,32 @@ early-eco1: $(ECO_SYNTH_NETLIST)
 # checks lane, in $(CI_DIR)/checks, runs the unit benches, the lock, design
 # and bench checks of releases 1.0 to 1.3 and the early checks of releases
 # 1.0, 1.1 and 2.0 on their synthesized netlists. The third lane, in
-# $(CI_DIR)/eco3, takes release 3.3's sources with their check, the lock,
-# design and bench checks of its RTL, the model check and the bench cases of
-# the pivot range with their failing runs on release 3.2, and its early
-# check on its synthesized netlist. Each lane logs to build/ci and counts
-# its steps, and .ci/run calls make ci.
+# $(CI_DIR)/pivot, takes the sources of releases 3.3, 1.4 and 2.1 with
+# their checks, the solve's unit benches on each, the lock, design and
+# bench checks of their RTL, the model check and the bench cases of the
+# pivot range with their failing runs on releases 3.2, 1.3 and 2.0, and
+# the early checks on their synthesized netlists. Each lane logs to
+# build/ci and counts its steps, and .ci/run calls make ci.
 CI_FIRST_STEPS := lint-levels lint-levels-fails model-test cases-check
 CI_LAYOUT_STEPS := wide-cts-place wide-cts-function wide-cts-netlist-check-fails wide-cts-floorplan-check \
     wide-cts-floorplan-check-fails wide-cts-macro-check-fails wide-sources-check-fails wide-cts-equiv wide-cts-early \
     lock-wide early-wide-synth function-compact early-compact-synth early-eco2 early-lp-synth
 CI_CHECK_STEPS := unit-test eco-unit-test lp-unit-test eco2-unit-test wide-unit-test function function-eco1 \
     function-1229mhz function-lp function-eco2 early-synth early-eco1 early-1229mhz
-CI_ECO3_STEPS := eco3-sources-check eco3-sources-check-fails eco3-unit-test eco3-model-check eco3-model-check-fails eco3-cases-check \
-    eco3-pivot-bench eco3-pivot-bench-fails function-eco3 early-eco3
+CI_PIVOT_STEPS := eco3-sources-check eco3-sources-check-fails eco3-unit-test eco3-model-check eco3-model-check-fails eco3-cases-check \
+    eco3-pivot-bench eco3-pivot-bench-fails function-eco3 early-eco3 \
+    eco4-sources-check eco4-sources-check-fails eco4-unit-test eco4-model-check eco4-model-check-fails eco4-cases-check \
+    eco4-pivot-bench eco4-pivot-bench-fails function-eco4 early-eco4 \
+    grade-pivot-sources-check grade-pivot-sources-check-fails grade-pivot-unit-test grade-pivot-model-check \
+    grade-pivot-model-check-fails grade-pivot-cases-check grade-pivot-pivot-bench grade-pivot-pivot-bench-fails \
+    function-1229mhz-pivot early-1229mhz-pivot
 CI_DIR := $(BUILD)/ci
 CI_CHECKS_BUILD := $(CI_DIR)/checks
-CI_ECO3_BUILD := $(CI_DIR)/eco3
+CI_PIVOT_BUILD := $(CI_DIR)/pivot
 # The first two lanes' sign-off runs take six cores of the machine each,
 # and the third lane's three
 CI_SIGNOFF_CORES := 6
-CI_ECO3_SIGNOFF_CORES := 3
+CI_PIVOT_SIGNOFF_CORES := 3
 
 define ci_lane
 	passed=0; failed=0; \
@@ -211,43 +219,44 @@ ci:
 	@$(call ci_lane,$(CI_FIRST_STEPS),first)
 	@( $(call ci_lane,$(CI_LAYOUT_STEPS),layout) ) > $(CI_DIR)/layout.log 2>&1 & \
 	( $(call ci_lane,$(CI_CHECK_STEPS),checks,BUILD=$(CI_CHECKS_BUILD)) ) > $(CI_DIR)/checks.log 2>&1 & \
-	( $(call ci_lane,$(CI_ECO3_STEPS),eco3,BUILD=$(CI_ECO3_BUILD),$(CI_ECO3_SIGNOFF_CORES)) ) > $(CI_DIR)/eco3.log 2>&1 & \
+	( $(call ci_lane,$(CI_PIVOT_STEPS),pivot,BUILD=$(CI_PIVOT_BUILD),$(CI_PIVOT_SIGNOFF_CORES)) ) > $(CI_DIR)/pivot.log 2>&1 & \
 	wait
-	@for lane in layout checks eco3; do echo "==== lane $$lane"; cat $(CI_DIR)/$$lane.log; done
+	@for lane in layout checks pivot; do echo "==== lane $$lane"; cat $(CI_DIR)/$$lane.log; done
 	@passed=0; failed=0; \
-	for lane in first layout checks eco3; do \
+	for lane in first layout checks pivot; do \
 	    test -s $(CI_DIR)/$$lane.count || { echo "ci: lane $$lane gave no count"; exit 1; }; \
 	    read lane_passed lane_failed < $(CI_DIR)/$$lane.count; \
 	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
-	grep -h '^== .* FAILED$$' $(CI_DIR)/layout.log $(CI_DIR)/checks.log $(CI_DIR)/eco3.log || true; \
+	grep -h '^== .* FAILED$$' $(CI_DIR)/layout.log $(CI_DIR)/checks.log $(CI_DIR)/pivot.log || true; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Releases 1.0, 1.1, 2.0, 1.2, 1.3, 3.0, 3.1 and 3.2 as recorded
+# Releases 1.0, 1.1, 2.0, 1.2, 1.3, 3.0, 3.1, 3.2 and 3.3 as recorded
 #
 # Each rebuilds from its own scripts with the same final DEF and GDS,
 # byte for byte. The second target checks a copy whose ECO DEF has one
 # cell moved by a database unit, and passes only if the check fails.
 
 RELEASE_DIGESTS := eco/release_1_0.sha256 eco/release_1_1.sha256 eco/release_2_0.sha256 eco/release_1_2.sha256 \
-    eco/release_1_3.sha256 eco/release_3_0.sha256 eco/release_3_1.sha256 eco/release_3_2.sha256
+    eco/release_1_3.sha256 eco/release_3_0.sha256 eco/release_3_1.sha256 eco/release_3_2.sha256 eco/release_3_3.sha256
 release_digests_check = (cd $(1) && sha256sum --check --strict $(addprefix $(CURDIR)/,$(RELEASE_DIGESTS))) \
     || { echo "releases: the final DEF or GDS in $(1) differs from the recorded release"; exit 1; }
 
 .PHONY: release-digests release-digests-fails
 
 release-digests: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final \
-    compact-final wide-final wide-cts-final
+    compact-final wide-final wide-cts-final eco3-final
 	$(call release_digests_check,$(BUILD))
 
 release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) grade-final lp-final eco2-final \
-    compact-final wide-final wide-cts-final
+    compact-final wide-final wide-cts-final eco3-final
 	rm -rf $(BUILD)/release_digests_fails
 	mkdir -p $(BUILD)/release_digests_fails/final $(BUILD)/release_digests_fails/eco1/final \
 	    $(BUILD)/release_digests_fails/grade_1229mhz/final $(BUILD)/release_digests_fails/lp/final \
 	    $(BUILD)/release_digests_fails/eco2/final $(BUILD)/release_digests_fails/compact/final \
-	    $(BUILD)/release_digests_fails/wide/final $(BUILD)/release_digests_fails/wide_cts/final
+	    $(BUILD)/release_digests_fails/wide/final $(BUILD)/release_digests_fails/wide_cts/final \
+	    $(BUILD)/release_digests_fails/eco3/final
 	cp $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(BUILD)/release_digests_fails/final/
 	cp $(ECO_FINAL_GDS) $(BUILD)/release_digests_fails/eco1/final/
 	cp $(GRADE_DIR)/final/$(TOP).def $(GRADE_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/grade_1229mhz/final/
@@ -256,6 +265,7 @@ release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) 
 	cp $(COMPACT_DIR)/final/$(TOP).def $(COMPACT_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/compact/final/
 	cp $(WIDE_DIR)/final/$(TOP).def $(WIDE_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/wide/final/
 	cp $(WIDE_CTS_DIR)/final/$(TOP).def $(WIDE_CTS_DIR)/final/$(TOP).gds $(BUILD)/release_digests_fails/wide_cts/final/
+	cp $(ECO3_FINAL_DEF) $(ECO3_FINAL_GDS) $(BUILD)/release_digests_fails/eco3/final/
 	python3 tests/cases/checks/def_nudge.py $(ECO_FINAL_DEF) $(BUILD)/release_digests_fails/eco1/final/$(TOP).def
 	( $(call release_digests_check,$(BUILD)/release_digests_fails) ) > $(BUILD)/release_digests_fails/check.log 2>&1; \
 	    status=$$?; cat $(BUILD)/release_digests_fails/check.log; \
@@ -271,7 +281,8 @@ release-digests-fails: $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_GDS) $(ECO_FINAL_DEF) 
 # floorplan and macro checks and its comparison with release 3.0, and
 # release 3.2's netlist, floorplan and macro checks, and ECO 3's start,
 # plan, frozen, source, model and bench-case checks with their failing
-# copies, its own checks and its gate-level pivot runs.
+# copies, its own checks and its gate-level pivot runs, and last releases
+# 1.4 and 2.1 (make signoff-eco4 and signoff-grade-pivot below).
 # It stops at the first that fails; SIGNOFF OPEN (every failure listed in
 # signoff/pending) goes on.
 
@@ -335,6 +346,54 @@ signoff: final layout-reports eco-final eco-reports eco-frozen-check release-dig
 	$(MAKE) --no-print-directory eco3-pivot-bench-fails
 	$(MAKE) --no-print-directory eco3-pivot-gates
 	$(MAKE) --no-print-directory eco3-pivot-gates-fails
+	$(MAKE) --no-print-directory signoff-eco4
+	$(MAKE) --no-print-directory signoff-grade-pivot
+
+# Releases 1.4 and 2.1, each a level of its own beside the nine: ECO 4 on
+# release 1.3's block, with its start, plan, frozen, source, model and
+# pivot-case checks and their failing copies, and release 2.1 laid out
+# afresh, with its source, model and pivot-case checks. Each runs the
+# sign-off command on its level, then the project's own checks on its
+# block and the pivot runs gate by gate. make signoff-pivot runs both
+# after the check of the nine earlier releases' digests, which builds
+# them.
+
+.PHONY: signoff-eco4 signoff-grade-pivot signoff-pivot
+
+signoff-eco4: eco4-start-check eco4-start-check-fails eco4-final eco4-reports eco4-frozen-check eco4-frozen-check-fails
+	signoff run signoff/$(ECO4_NAME).toml -D build=$(ECO4_DIR) -D start=$(ECO2_DIR) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/eco4 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks-eco4
+	$(MAKE) --no-print-directory eco4-plan-fails
+	$(MAKE) --no-print-directory eco4-sources-check
+	$(MAKE) --no-print-directory eco4-sources-check-fails
+	$(MAKE) --no-print-directory eco4-unit-test
+	$(MAKE) --no-print-directory eco4-model-check
+	$(MAKE) --no-print-directory eco4-model-check-fails
+	$(MAKE) --no-print-directory eco4-cases-check
+	$(MAKE) --no-print-directory eco4-pivot-bench
+	$(MAKE) --no-print-directory eco4-pivot-bench-fails
+	$(MAKE) --no-print-directory eco4-pivot-gates
+	$(MAKE) --no-print-directory eco4-pivot-gates-fails
+
+signoff-grade-pivot: grade-pivot-final grade-pivot-layout-reports
+	signoff run signoff/$(GRADE_PIVOT_NAME).toml -D build=$(GRADE_PIVOT_DIR) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/grade_pivot $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory grade-pivot-own-checks
+	$(MAKE) --no-print-directory grade-pivot-sources-check
+	$(MAKE) --no-print-directory grade-pivot-sources-check-fails
+	$(MAKE) --no-print-directory grade-pivot-unit-test
+	$(MAKE) --no-print-directory grade-pivot-model-check
+	$(MAKE) --no-print-directory grade-pivot-model-check-fails
+	$(MAKE) --no-print-directory grade-pivot-cases-check
+	$(MAKE) --no-print-directory grade-pivot-pivot-bench
+	$(MAKE) --no-print-directory grade-pivot-pivot-bench-fails
+	$(MAKE) --no-print-directory grade-pivot-pivot-gates
+	$(MAKE) --no-print-directory grade-pivot-pivot-gates-fails
+
+signoff-pivot: release-digests release-digests-fails
+	$(MAKE) --no-print-directory signoff-eco4
+	$(MAKE) --no-print-directory signoff-grade-pivot
 
 FORCE:
 

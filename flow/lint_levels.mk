@@ -11,7 +11,8 @@ LINT_LEVELS_DIR := $(BUILD)/lint_levels
 
 # Release and design file, in order of release
 LINT_LEVELS := 1.0:design.json 1.1:$(ECO_DESIGN) 2.0:$(GRADE_DESIGN) 1.2:$(LP_DESIGN) 1.3:$(ECO2_DESIGN) \
-    3.0:$(COMPACT_DESIGN) 3.1:$(WIDE_DESIGN) 3.2:$(WIDE_DESIGN) 3.3:$(ECO3_DESIGN)
+    3.0:$(COMPACT_DESIGN) 3.1:$(WIDE_DESIGN) 3.2:$(WIDE_DESIGN) 3.3:$(ECO3_DESIGN) 1.4:$(ECO4_DESIGN) \
+    2.1:$(GRADE_PIVOT_DESIGN)
 
 lint_sources_key = python3 -c 'import hashlib, json, sys; design = json.load(open(sys.argv[1])); \
     print(hashlib.sha256(json.dumps([design["top"], design["files"], design["macros"]]).encode()).hexdigest())' $(1)
@@ -19,7 +20,7 @@ lint_sources_key = python3 -c 'import hashlib, json, sys; design = json.load(ope
 .PHONY: lint-levels lint-levels-fails
 
 lint-levels: design.json $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) $(COMPACT_DESIGN) $(WIDE_DESIGN) \
-    $(ECO3_DESIGN)
+    $(ECO3_DESIGN) $(ECO4_DESIGN) $(GRADE_PIVOT_DESIGN)
 	@rm -rf $(LINT_LEVELS_DIR)/levels
 	@mkdir -p $(LINT_LEVELS_DIR)/levels
 	@failed=0; \
