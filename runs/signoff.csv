@@ -27,6 +27,20 @@ babbitt_dpd_1229mhz,setup_slack_ns,0.002765
 babbitt_dpd_1229mhz,synth_cells,46347
 babbitt_dpd_1229mhz,timed_endpoints,37138
 babbitt_dpd_1229mhz,wire_length_um,253144
+babbitt_dpd_1229mhz_pivot,bench_update_cycles,32587
+babbitt_dpd_1229mhz_pivot,cell_area_um2,7895.27
+babbitt_dpd_1229mhz_pivot,core_area_um2,30350
+babbitt_dpd_1229mhz_pivot,die_area_um2,31164
+babbitt_dpd_1229mhz_pivot,excepted_endpoints,2454
+babbitt_dpd_1229mhz_pivot,exceptions,16
+babbitt_dpd_1229mhz_pivot,hold_slack_ns,0.011635
+babbitt_dpd_1229mhz_pivot,max_delays_ns,0.8138
+babbitt_dpd_1229mhz_pivot,period_ns,0.8138
+babbitt_dpd_1229mhz_pivot,power_mw,66.3745
+babbitt_dpd_1229mhz_pivot,setup_slack_ns,0.00617
+babbitt_dpd_1229mhz_pivot,synth_cells,45259
+babbitt_dpd_1229mhz_pivot,timed_endpoints,37140
+babbitt_dpd_1229mhz_pivot,wire_length_um,261250
 babbitt_dpd_compact,bench_update_cycles,32587
 babbitt_dpd_compact,cell_area_um2,7633.37
 babbitt_dpd_compact,core_area_um2,24213.1
@@ -83,6 +97,20 @@ babbitt_dpd_eco3,setup_slack_ns,0.007942
 babbitt_dpd_eco3,synth_cells,44144
 babbitt_dpd_eco3,timed_endpoints,37101
 babbitt_dpd_eco3,wire_length_um,253468
+babbitt_dpd_eco4,bench_update_cycles,32587
+babbitt_dpd_eco4,cell_area_um2,7624.64
+babbitt_dpd_eco4,core_area_um2,30350
+babbitt_dpd_eco4,die_area_um2,31164
+babbitt_dpd_eco4,excepted_endpoints,2462
+babbitt_dpd_eco4,exceptions,16
+babbitt_dpd_eco4,hold_slack_ns,0.0094
+babbitt_dpd_eco4,max_delays_ns,1
+babbitt_dpd_eco4,period_ns,1
+babbitt_dpd_eco4,power_mw,45.5869
+babbitt_dpd_eco4,setup_slack_ns,0.009442
+babbitt_dpd_eco4,synth_cells,43736
+babbitt_dpd_eco4,timed_endpoints,37162
+babbitt_dpd_eco4,wire_length_um,253217
 babbitt_dpd_lp,bench_update_cycles,32587
 babbitt_dpd_lp,cell_area_um2,7624.64
 babbitt_dpd_lp,core_area_um2,30350
