@@ -2694,3 +2694,134 @@ under the release bars on all nine levels, with hand-off views from the
 ECO's database and a hand-off LEF equal to release 3.2's. CI takes release
 3.3's sources, function checks, model check, bench cases and early check
 on its synthesized netlist, beside the steps of the earlier levels.
+
+Releases 1.4 and 2.1: the pivot range on release 1.3 and on the grade
+======================================================================
+
+Release 3.3's pivot range (section Cholesky factor and forward
+substitution) is made on the two current blocks that release 3.x cannot
+replace: release 1.3, the block of the 196 x 159 um slot, whose LEF
+differs from release 3.x's, and release 2.0, the 1228.8 MHz grade.
+Release 1.4 replaces release 1.3 and release 2.1 replaces release 2.0;
+each is a drop-in for the release it replaces, with its LEF. Releases 1.0
+to 1.2 and 3.0 to 3.2, which have a mended drop-in, stay as they are.
+
+Function
+--------
+
+As in release 3.3: a pivot from 2^125 up to 2^126 ends the run in
+PIVOT_ERROR with the coefficients unchanged. Everything else is the
+replaced release's: release 1.4 keeps release 1.3's ID, registers and
+interface version 3, and release 2.1 keeps release 2.0's (release 1.1's
+RTL, interface version 2).
+
+Changes to the RTL and the model
+--------------------------------
+
+The same bound as release 3.3's in ``dpd_solve.sv`` and in the model's
+``pivot_ok``. Release 1.3's solve and model are release 3.2's, so release
+1.4 takes ``eco/eco3.patch`` on release 1.3's sources. Release 2.1 takes
+``eco/grade_pivot.patch``, the same two changes on release 1.1's
+``dpd_solve.sv`` and the project's model. ``make eco4-sources-check`` and
+``make grade-pivot-sources-check`` hold every other file of each copy to
+the replaced release's.
+
+Release 1.4: ECO 4 on release 1.3's base layers
+-----------------------------------------------
+
+Release 1.4 is made with metal and vias alone on release 1.3's routed
+database, as release 3.3 is on release 3.2's (section Making the ECO of
+release 3.3), with release 1.3's final DEF and GDS as the start, checked
+against ``eco/release_1_3.sha256``, and release 1.2's spares that ECO 2
+left free. The changed endpoints and the focus of the plan's patterns are
+release 3.3's. The logic, ``eco/eco4_logic.v``, is ECO 3's stop,
+arranged for release 1.3's nets and arrival times:
+
+=============================== ==========================================
+Item                            Rule
+=============================== ==========================================
+sign bit                        the pivot flop's inverted output, since no
+                                released net carries its true value
+RSQRT decode                    its complement, since the decode's own net
+                                runs on M6; a spare BUF takes its seven
+                                loads with 121 ps of setup or more and
+                                feeds the check, so that the decode keeps
+                                the load on release 1.3's worst path in
+                                the solve and one with 74 ps (``move``)
+pivot bits                      a tree of four gates, beside a tree of two
+                                for the decodes and the reset term, which
+                                settle later
+phase[1]                        an AOI22 with the released data's
+                                complement on one pair and the stop on the
+                                other, one gate after the stop
+ECO 2's spare flops             in use, so not free; the plan compares them
+                                with the registers they hold (``held``)
+released net whose wire the     routed whole, on M1 to M5 (``whole``)
+router moves to reach a branch
+released cells, clock pins      none added, removed, moved or resized;
+                                none moved
+=============================== ==========================================
+
+The stage stops below +0.5 ps of setup or +3.0 ps of hold on the flow's
+extraction, as ECO 2's did. The level is ``babbitt_dpd_eco4``
+(signoff/babbitt_dpd_eco4.toml, build/eco4), with release 1.3's locked
+limits, which are release 1.2's, and a frozen table on release 1.3's
+final DEF with the entries of release 3.3's.
+
+Release 2.1: the grade laid out afresh
+--------------------------------------
+
+Release 2.0 carries no spare cells, and its synthesized check shares the
+OR chain of the pivot's low exponent bits with the reciprocal square
+root's exponent, so no change of wiring alone gives the new range.
+Release 2.1 is therefore a new layout of the patched RTL with the grade's
+own stages and settings (section Release 2.0), on release 1.0's floorplan
+and pins, in build/grade_pivot. Its level is ``babbitt_dpd_1229mhz_pivot``
+(signoff/babbitt_dpd_1229mhz_pivot.toml) with release 2.0's locked
+limits, and its hand-off LEF is held to release 1.1's, as release 2.0's
+is.
+
+Verification of releases 1.4 and 2.1
+------------------------------------
+
+Release 3.3's checks of the pivot range (section Verification of release
+3.3) run on each: the model check, the two bench cases on the RTL and
+gate by gate on the final netlist, and the cases' generator on the
+level's model, which writes release 3.3's cases unchanged. Release 2.1's
+bench runs at the grade's clocks. Each check is seen to fail on the
+replaced release: its model accepts the 759 pivots from 0x7E7FFD09 to
+0x7E7FFFFF and solves both cases, and its RTL and final netlist send the
+update (``make eco4-model-check-fails``, ``eco4-pivot-bench-fails``,
+``eco4-pivot-gates-fails``, ``grade-pivot-model-check-fails``,
+``grade-pivot-pivot-bench-fails`` and ``grade-pivot-pivot-gates-fails``).
+
+What changes for the chip
+-------------------------
+
+=========================== ================================================
+Item                        Release 1.4 from 1.3; release 2.1 from 2.0
+=========================== ================================================
+masks                       1.4: M1 to M5 and V1 to V4 at most; 2.1: all,
+                            as a new layout
+function                    a pivot from 2^125 to 2^126 ends the run in
+                            PIVOT_ERROR
+timing models, netlist,     new
+SPEF
+outline, pins, LEF          unchanged: 1.4's LEF equals release 1.3's, and
+                            2.1's is held to release 1.1's as 2.0's is
+cells, Vt mix, scan chains  1.4: release 1.3's; 2.1: its own
+ID, registers, ports        the replaced release's, so software cannot tell
+                            release 1.4 from 1.3 or 2.1 from 2.0 by ID
+=========================== ================================================
+
+Sign-off, CI and release
+------------------------
+
+``make signoff-pivot`` checks the digests of the nine earlier releases,
+which it builds, and then runs ``make signoff-eco4`` and ``make
+signoff-grade-pivot``: the sign-off command on each level, the own checks
+on its block and the checks above with their failing copies. ``make
+signoff`` runs both after the nine earlier levels. Each release is to
+pass sign-off under the release bars, with hand-off views from its
+database. CI takes both levels' sources, unit benches, function checks,
+model checks, bench cases and early checks in its third lane.

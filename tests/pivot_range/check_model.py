@@ -3,9 +3,11 @@
 
 Usage: python3 tests/pivot_range/check_model.py SOURCES
 
-SOURCES is a folder of patched sources whose model/ is imported: release
-3.3's (build/eco3/src), on which every check passes, or release 3.2's
-(build/wide/src), on which the first two fail. Exit status 1 on a failed
+SOURCES is a folder of sources whose model/ is imported: release 3.3's,
+1.4's or 2.1's (build/eco3/src, build/eco4/src, build/grade_pivot/src),
+on which every check passes, or a release that accepts exponent 252, such
+as 3.2's, 1.3's or 2.0's (build/wide/src, build/eco2/src, the project's
+root), on which the first two fail. Exit status 1 on a failed
 check. The checks:
 
 1. Every pivot that pivot_ok accepts, among the 8,192 values below 2^126

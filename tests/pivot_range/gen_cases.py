@@ -4,7 +4,7 @@
 Usage: python3 tests/pivot_range/gen_cases.py SOURCES [--out DIR] [--check]
 
 SOURCES is a folder of patched sources whose model/ is imported (release
-3.3's, build/eco3/src). Each case is a folder for the bench's +cases=
+3.3's, build/eco3/src; releases 1.4's and 2.1's write the same files). Each case is a folder for the bench's +cases=
 plusarg: a pivot/ case that the bench's pivot run plays, and a copy of the
 project's pass0/ case, which that run reads from the same folder. With
 --check the cases are written to a scratch folder and compared with the
