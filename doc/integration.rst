@@ -10,8 +10,8 @@ controller in a loop by an 8-bit register ring. The ports and registers are
 given in the Babbitt-DPD interface description and the arithmetic in the
 Babbitt-DPD specification. Every figure below is measured on the
 signed-off block of release 1.1 and names its run record in runs/, unless
-it names release 1.0 or stands in the sections on releases 1.2, 1.3, 2.0,
-3.0, 3.1, 3.2 and 3.3.
+it names release 1.0 or stands in the sections on releases 1.2, 1.3, 1.4,
+2.0, 2.1, 3.0, 3.1, 3.2 and 3.3.
 
 Release 1.1
 ===========
@@ -26,6 +26,58 @@ netlist, SPEF and SDC are new, from the ECO's database, and the scan
 chains are longer (section Clocks). A chip integrated with release 1.0's
 views swaps in release 1.1's files and needs no other change. Software
 tells the versions apart by the version field of ID.
+
+
+Releases 1.4 and 2.1: the pivot range on release 1.3 and on the grade
+=====================================================================
+
+Release 1.4 replaces release 1.3, and release 2.1 replaces release 2.0,
+the 1228.8 MHz grade. In both, as in release 3.3, a pivot of the solve
+from 2^125 up to 2^126 ends the run in PIVOT_ERROR with the coefficients
+unchanged. Nothing else in the function changes, and ID does not either
+(release 1.4: 0xBD0300LL, release 2.1: 0xBD0200LL), so software cannot
+tell a block from the one it replaces by its registers. Software that sets
+DAMPING at 2^125 or above (0x7E000000 and up) gets PIVOT_ERROR on every
+run, since row 0's pivot is at least the damping factor.
+
+Release 1.4 is ECO 4, made in metal and vias alone on release 1.3's routed
+block: a chip built on release 1.3's base layers takes it with new masks
+for M1 to M5 and V1 to V4 at most, and every cell, the clock tree, the
+pins and the scan chains are release 1.3's. Its hand-off LEF equals
+release 1.3's byte for byte. Release 2.1 is a new layout of the grade,
+with release 2.0's outline, pins, macros and obstructions and a LEF held
+to release 1.1's, as release 2.0's is; every other view is new, its scan
+chains among them. The figures come from the runs of record (run records
+eco4 and grade_pivot) and the release run (run records release_1_4 and
+release_2_1).
+
+======================== ====================================== ======================================
+Item                     Release 1.4 (from 1.3)                 Release 2.1 (from 2.0)
+======================== ====================================== ======================================
+masks                    M1 to M5 and V1 to V4                  all, a new layout
+timing views             new SS and FF Liberty, netlist, SPEF,  new SS and FF Liberty, netlist, SPEF,
+                         SDC; setup +9.4 ps, hold +9.4 ps       SDC; setup +6.2 ps, hold +11.6 ps
+                         (1.3: +9.4 and +9.4)                   (2.0: +2.8 and +8.0)
+clk mean arrival         288.8 ps at SS, 156.0 ps at FF         261.4 ps at SS, 139.9 ps at FF
+ring_clk mean arrival    124.5 ps at SS, 67.6 ps at FF          132.4 ps at SS, 71.0 ps at FF
+port registers           within 6.9 ps of the mean arrival      within 6.6 ps of the mean arrival
+power, TT workload       45.6 mW (estimate)                     66.4 mW (estimate)
+static drop, VDD         0.68% (4.7 mV), as 1.3                 1.39% (9.7 mV)
+SS leakage, cells        147.6 uW, release 1.3's cells          211.9 uW (RVT 85.9%, LVT 14.1%)
+scan chains              release 1.3's: 1,060 and 1,061 flops   1,060 and 1,061 flops on clk, 552
+                         on clk, 554 on ring_clk                on ring_clk
+spare cells              43 of 216 in use, 173 left (20 flops)  none
+======================== ====================================== ======================================
+
+A chip's scan patterns must be generated again from the new netlist in
+both: release 1.4's chains are release 1.3's, but the logic that they
+test changes at the 22 spares in use, and release 2.1's chains are new.
+
+``make handoff`` builds release 1.4's views under ``build/eco4/handoff/``
+from the ECO's database and release 2.1's under
+``build/grade_pivot/handoff/``, one corner a session, with the same files
+and checks as the releases they replace. Each LEF comparison must fail on
+a copy with one pin moved.
 
 
 Release 3.3, ECO 3: the pivot range

@@ -624,6 +624,69 @@ stage gives no such figure.
        and GDS equal the working build's; hand-off views of 3.3 built, LEF
        passes the comparison with 3.2's; DRC draws seed 2 and 3 pass;
        246 minutes
+   * - eco4
+     - 3d3a038
+     - ECO 4 on release 1.3, three logic arrangements
+     - -151.7 to +5.2 (flow)
+     - -
+     - +8.9 (flow)
+     - -
+     - 0
+     - 12,292
+     - ECO 3's tree with the decode complement at the check -151.7, a
+       deeper pivot tree after the decode moved -89.8 (pivot bits), the
+       pivot tree of four beside a late tree of two +5.2; three released
+       nets routed whole
+   * - eco4
+     - 3d3a038
+     - release 1.4, sign-off
+     - +9.4
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 12,292
+     - run of record: SIGNOFF PASS (29) with --record; 22 spares, 43 nets
+       rerouted on M1 to M5, no cell added, moved or resized; pivot cases
+       and model check pass, and fail on release 1.3; 45.59 mW
+   * - grade_pivot
+     - 3d3a038
+     - release 2.1, layout and sign-off
+     - +6.2
+     - 0
+     - +11.6 (FF)
+     - 1 track on 1 edge
+     - 0
+     - 12,563
+     - first layout run of the patched RTL at 813.8 ps, +5.0 ps on the
+       flow's extraction; run of record: SIGNOFF PASS (28) with --record;
+       pivot cases and model check pass, and fail on release 2.0; 66.37 mW
+   * - release_1_4
+     - cf9a65d
+     - nine releases' digests, release 1.4 sign-off
+     - +9.4
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 12,292
+     - release: the nine earlier releases' digests equal; SIGNOFF PASS on
+       babbitt_dpd_eco4 (30), nothing open, lock compared; own checks
+       pass; hand-off views built, LEF equal to 1.3's; DRC draws seed 2
+       and 3 pass
+   * - release_2_1
+     - cf9a65d
+     - release 2.1 sign-off, in the same run
+     - +6.2
+     - 0
+     - +11.6 (FF)
+     - -
+     - 0
+     - 12,563
+     - release: SIGNOFF PASS on babbitt_dpd_1229mhz_pivot (29), nothing
+       open, lock compared; own checks pass; hand-off views built, LEF
+       equal to 2.0's; DRC draws seed 2 and 3 pass; the run took 97
+       minutes
    * - latency_probe
      - c45792c
      - RTL probe of every release
