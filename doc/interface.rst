@@ -281,7 +281,9 @@ Code  Name          Meaning
                     set) or not finite, or ITER_LIMIT is 0
 7     UNINIT_ERROR  refused: the branch has not been written since the core's
                     reset and LOAD_IDENTITY is 0
-8     PIVOT_ERROR   a pivot of the factor was not positive and finite
+8     PIVOT_ERROR   a pivot of the factor lay outside the accepted range
+                    (Babbitt-DPD specification, section Cholesky factor and
+                    forward substitution)
 9     NONFINITE     an updated coefficient was not finite
 ===== ============= ==========================================================
 

@@ -432,7 +432,9 @@ ABORTED                 4     ended by ABORT
 TIMEOUT                 5     a capture did not complete in time
 PARAM_ERROR             6     refused: bad damping, step, threshold or limit
 UNINIT_ERROR            7     refused: branch not written since reset
-PIVOT_ERROR             8     a pivot was not positive and finite
+PIVOT_ERROR             8     a pivot lay outside the accepted range
+                              (section Cholesky factor and forward
+                              substitution)
 NONFINITE               9     an updated coefficient was not finite
 ======================= ===== ===========================================
 
