@@ -687,6 +687,16 @@ stage gives no such figure.
        open, lock compared; own checks pass; hand-off views built, LEF
        equal to 2.0's; DRC draws seed 2 and 3 pass; the run took 97
        minutes
+   * - ci_pivot
+     - 1a34eca
+     - CI, releases 1.4 and 2.1 in the third lane
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 62 of 62 steps in 21.2 minutes on a clean clone with an empty HOME
    * - latency_probe
      - c45792c
      - RTL probe of every release
